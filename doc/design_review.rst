@@ -1,0 +1,69 @@
+Uakari-CRW design review
+========================
+
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one tile name at a time and registered ports, a tile's first beat comes four cycles after its name, so two-entry tiles drain at 0.33 to 0.67 entries a cycle and the sustained rate falls below 2. Overlapping names return a tile's unread entries twice.
+     - High
+     - The drain accepts two names ahead, claims a tile's entries at acceptance, keeps claimed slots occupied until read, and admits a name only with room for four more entries.
+     - Bench drain run: back-to-back two-entry tiles at one entry a cycle, and a tile named twice with ``drn_rsp_ready`` low mid-response.
+   * - R2
+     - The single-port store cannot serve a write and a read in one cycle. If the write wins a backlog passes 0.5 triangles a cycle. If the read wins, a waiting triangle can bypass into the context that the read is filling.
+     - Medium
+     - Reads win and reserve their context, ``tri_ready`` drops in the read's cycle, and the bypass needs an empty store, no read in flight and a free unreserved context.
+     - Bench order run at one triangle a cycle through the store, and the workload recovering its rate after a drain pause.
+   * - R3
+     - With bank = {ty[0], tx[0]} a row drain reads only two banks.
+     - Medium
+     - bank = {ty[0] ^ tx[1], tx[0] ^ ty[1]}.
+     - Bench order and workload runs with raster, column and Morton drain orders.
+   * - R4
+     - The store has no room for the 14-bit sequence number.
+     - Medium
+     - The stepper counts sequence numbers as contexts load, in acceptance order.
+     - Bench order run through the store path, every entry's sequence against acceptance order.
+   * - R5
+     - A synchronous reset does not reach flops behind a closed clock gate, so a tile's count survives a core reset.
+     - High
+     - Every clock-gate enable includes the reset, with a registered reset copy per region.
+     - Four-state simulation from unknown state, and a drain request in the first cycle after a core reset in traffic.
+   * - R6
+     - Registered ready flops are still high in the cycle before the reset acts, so a transfer completes into logic that is being cleared.
+     - High
+     - Staged core reset: the ready flops clear one edge before the rest of the core, and rise only after it has left reset.
+     - Bench reset run holding both valids high through the assertion and release of ``rst_n``, with the ready timing of the interface note checked.
+   * - R7
+     - A context held by the stall loads a later SRAM word, because the SRAM output is valid for one cycle.
+     - Medium
+     - Context loads do not take the stall.
+     - Bench stall runs with an SRAM model that returns unknown data when not read.
+   * - R8
+     - After a register reset the first triangles use the old origin, because a resend of the origin arrives late.
+     - Medium
+     - The origin and counters live in the core, the register block is only the port, and a register reset clears only the port.
+     - Bench reset runs with a triangle in every cycle around each reset.
+   * - R9
+     - A one-cycle core reset is missed by the 4 ns register clock, so the planned resend never comes.
+     - Medium
+     - Removed with the resend (R8).
+     - Bench reset run with short core resets at several phases against ``reg_clk``, and a register access after each.
+   * - R10
+     - The stall rule stalls an ordinary stream unless each bank buffer holds about 8 entries, and the writer's court would then be 80 to 90% full at 35 um.
+     - Medium
+     - Buffers of 8 entries (12 with 32 evaluators), and a court channel of about 48 um.
+     - Trial synthesis of the writer, stall cycles per bank printed by the workload run, and the placement density of the court.
+   * - R11
+     - The kit's SRAM views already give about 3 mW each from their clock pins, and an added macro power would count it twice.
+     - Medium
+     - Each SRAM is modelled at exactly its stated power.
+     - The sign-off power report per SRAM instance, and the IR drop per rail.

@@ -1,0 +1,281 @@
+Uakari-CRW interface
+====================
+
+Uakari-CRW takes setup triangles on a 296-bit stream, classifies every 16x16-pixel tile of a 16x16-tile screen region as outside, partial or full for each triangle, and keeps a 64-bit entry for every covered tile in a queue of that tile. The fine rasterizer names a tile on the drain port and receives its entries in triangle order. A register port on its own clock holds the region origin and the stall counters.
+
+This note gives what is seen at the ports and registers. The architecture behind it is in the Uakari-CRW plan.
+
+Ports
+-----
+
+Every port is registered next to its pin. Every input is sampled on the rising edge of its clock and every output changes only after a rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 888 ps.
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - Core reset, active low, synchronous.
+   * - ``reg_clk``
+     - in
+     -
+     - Register port clock, 4.0 ns, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - ``reg_clk``
+     - Register port reset, active low, synchronous.
+   * - ``tri_valid``
+     - in
+     - ``clk``
+     - A setup triangle is offered on ``tri_data``.
+   * - ``tri_ready``
+     - out
+     - ``clk``
+     - The block accepts a triangle at this edge if ``tri_valid`` is high.
+   * - ``tri_data[295:0]``
+     - in
+     - ``clk``
+     - Setup triangle, packed as in the table below.
+   * - ``drn_req_valid``
+     - in
+     - ``clk``
+     - A tile is named on ``drn_req_tile``.
+   * - ``drn_req_ready``
+     - out
+     - ``clk``
+     - The block accepts a tile name at this edge if ``drn_req_valid`` is high.
+   * - ``drn_req_tile[7:0]``
+     - in
+     - ``clk``
+     - Tile name, ``{ty[3:0], tx[3:0]}``.
+   * - ``drn_rsp_valid``
+     - out
+     - ``clk``
+     - A response beat is offered.
+   * - ``drn_rsp_ready``
+     - in
+     - ``clk``
+     - The fine rasterizer takes the beat at this edge if ``drn_rsp_valid`` is high.
+   * - ``drn_rsp_tile[7:0]``
+     - out
+     - ``clk``
+     - The tile that the beat answers.
+   * - ``drn_rsp_entry[63:0]``
+     - out
+     - ``clk``
+     - Queue entry, zero on an empty beat.
+   * - ``drn_rsp_last``
+     - out
+     - ``clk``
+     - Last beat of the response to one tile name.
+   * - ``drn_rsp_empty``
+     - out
+     - ``clk``
+     - The tile had no entry to return. Only with ``drn_rsp_last``.
+   * - ``reg_req``
+     - in
+     - ``reg_clk``
+     - Register access request, four-phase.
+   * - ``reg_we``
+     - in
+     - ``reg_clk``
+     - Write when high, read when low.
+   * - ``reg_addr[3:0]``
+     - in
+     - ``reg_clk``
+     - Register address.
+   * - ``reg_wdata[31:0]``
+     - in
+     - ``reg_clk``
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - ``reg_clk``
+     - The access is done, and ``reg_rdata`` holds the read data.
+   * - ``reg_rdata[31:0]``
+     - out
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read.
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[16:0]``
+     - in
+     -
+     - Scan chain inputs. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``reg_clk``.
+   * - ``scan_out[16:0]``
+     - out
+     -
+     - Scan chain outputs. Their value is undefined while ``scan_en`` is low.
+
+Both valid/ready streams follow the usual rules. A transfer happens at a rising edge at which both valid and ready are high. Once valid is raised, the sender holds it and the data stable until the transfer. Ready may rise and fall in any cycle, and the block never makes ready wait for valid.
+
+Setup triangle
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``76k+17 : 76k``
+     - ``A[k]``
+     - Edge k x coefficient, signed 18 bits (k = 0, 1, 2).
+   * - ``76k+35 : 76k+18``
+     - ``B[k]``
+     - Edge k y coefficient, signed 18 bits.
+   * - ``76k+75 : 76k+36``
+     - ``C[k]``
+     - Edge k constant, signed 40 bits.
+   * - ``231:228``
+     - ``xmin``
+     - Bounding box, tile units, inclusive.
+   * - ``235:232``
+     - ``xmax``
+     -
+   * - ``239:236``
+     - ``ymin``
+     -
+   * - ``243:240``
+     - ``ymax``
+     -
+   * - ``267:244``
+     - ``zmin``
+     - 24-bit unorm, copied into every entry.
+   * - ``291:268``
+     - ``zmax``
+     - 24-bit unorm, copied into every entry.
+   * - ``292``
+     - ``NO_ACCEPT``
+     - Full tiles are written as partial.
+   * - ``293``
+     - ``FULL_ONLY``
+     - Partial tiles are not written.
+   * - ``294``
+     - ``INCLUSIVE``
+     - A pixel on any edge (E = 0) is inside.
+   * - ``295``
+     - ``DISCARD``
+     - The triangle takes a sequence number and writes nothing.
+
+Classification
+--------------
+
+Tile (tx, ty), with tx and ty from 0 to 15, covers the pixels x = ox + 16 tx + dx and y = oy + 16 ty + dy for dx and dy from 0 to 15, where (ox, oy) is the ``ORIGIN`` register that the triangle was accepted with. Pixel coordinates are integers, and every sum below is exact.
+
+Edge k gives E = A x + B y + C at a pixel. The pixel is inside edge k when E > 0, or when E = 0 and the edge counts its ties as inside. An edge counts its ties as inside when it is a top-left edge (A > 0, or A = 0 and B > 0) or when ``INCLUSIVE`` is set.
+
+For each edge the tile is tested at two of its corner pixels. The trivial-reject corner takes dx = 15 where A > 0 and dx = 0 otherwise, and dy = 15 where B > 0 and dy = 0 otherwise. It holds the largest E of the tile. The trivial-accept corner is the opposite corner (dx = 0 where A > 0, else 15, and the same for dy) and holds the smallest E. The edge rejects the tile when its trivial-reject corner is not inside, and accepts it when its trivial-accept corner is inside.
+
+A tile is classified as follows:
+
+* outside, when tx is outside xmin to xmax, or ty is outside ymin to ymax, or some edge rejects it;
+* full, when it is not outside and all three edges accept it;
+* partial, otherwise.
+
+A partial tile may contain no inside pixel. The flags then act in this order: ``DISCARD`` makes every tile outside, ``NO_ACCEPT`` turns full into partial, and ``FULL_ONLY`` turns partial into outside. A box with xmin > xmax or ymin > ymax covers no tile.
+
+Every triangle gets a 14-bit sequence number in acceptance order. The first triangle accepted after a core reset gets 0, and the number wraps from 16383 to 0. Every partial or full tile of a triangle gets one entry.
+
+.. list-table:: Queue entry
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``13:0``
+     - ``seq``
+     - Sequence number of the triangle.
+   * - ``15:14``
+     - ``class``
+     - 01 partial, 10 full.
+   * - ``39:16``
+     - ``zmin``
+     - From the triangle.
+   * - ``63:40``
+     - ``zmax``
+     - From the triangle.
+
+Tile queues and the drain port
+------------------------------
+
+Each tile has a queue of four entries. The entries of one tile always leave the block in sequence order, whatever the order in which the triangles' tiles were classified. Entries of different tiles have no order between them.
+
+The fine rasterizer names a tile on the request channel. The block answers each accepted name in acceptance order, with one response on the response channel:
+
+* when the tile has entries to return, one beat per entry, oldest first, with ``drn_rsp_last`` on the final beat;
+* otherwise one beat with ``drn_rsp_empty`` and ``drn_rsp_last`` high and the entry zero.
+
+``drn_rsp_tile`` carries the name on every beat. While ``drn_rsp_valid`` is low, ``drn_rsp_tile``, ``drn_rsp_entry``, ``drn_rsp_last`` and ``drn_rsp_empty`` are zero. The block accepts a name while it answers earlier ones, so a response can follow the previous one without a gap. With ``drn_rsp_ready`` held high and names offered ahead, the drain returns one entry a cycle.
+
+A name claims the entries that its tile's queue holds at the edge that accepts it. Every entry is returned exactly once, by the first response whose name was accepted after the entry reached the queue. An entry that is still in the block's pipeline or write buffers when a name is accepted is returned by a later name. Which response returns a given entry is therefore free, and only the order of each tile's entries across all its responses is defined. When the ``STATUS`` register reads idle, every entry of every accepted triangle is in its queue, so a name then returns all the entries that earlier names did not.
+
+A claimed entry still occupies its queue slot until its beat has been taken. A tile whose queue holds four entries takes no more, and its next entry waits in the block. A waiting entry can fill the block's buffers and stall the walk of later triangles, and ``tri_ready`` then falls once the triangle store is full. The fine rasterizer must therefore drain every tile that it expects to fill. A tile named twice in a row returns each entry once, the second name returning only the entries that arrived after the first was accepted.
+
+The sustained rate is at least two entries a cycle, measured over at least 512 cycles after the pipeline has filled, with the drain running at one entry a cycle, covered tiles spread over the 16x16 region and no tile's queue full.
+
+Register port
+-------------
+
+A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles, because it crosses to the core clock and back.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0
+     - ``ORIGIN``
+     - RW
+     - 0
+     - ``[15:0]`` ox and ``[31:16]`` oy, unsigned pixel coordinates of tile (0, 0).
+   * - 0x1
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` busy: an accepted triangle has entries that are not yet in their queues, or has not been classified. Other bits read 0.
+   * - 0x4 to 0x7
+     - ``STALL0`` to ``STALL3``
+     - RO, write clears
+     - 0
+     - Core cycles in which the walk was stalled because of queue bank 0 to 3, saturating at 0xFFFFFFFF. A write of any value clears the counter.
+
+Other addresses read 0 and ignore writes. ``reg_rdata`` is zero while ``reg_ack`` is low, and after a write. A read returns a value that the register held at some edge during the access.
+
+A write to ``ORIGIN`` takes effect at one core clock edge during the access. A triangle accepted at or before that edge uses the old origin, and every later one the new. A triangle accepted before ``reg_req`` rises therefore uses the old origin, one accepted after ``reg_ack`` rises the new one, and the order is free for a triangle accepted in between. A change of origin never waits for the pipeline to drain.
+
+A stall cycle counts once in the counter of every bank that caused it. A counter that is being incremented when a write clears it reads either 0 or 1 afterwards.
+
+Reset
+-----
+
+Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock.
+
+A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and ``drn_req_ready`` are low after edge m + 1, and ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
+
+A register access that meets a core reset waits, with ``reg_ack`` low, until the core has left reset, and is then carried out against the reset state. A write made that way takes effect after the reset. An access whose ``reg_ack`` was already high is finished, but a write that it made is cleared by the reset.
+
+A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned, and a write abandoned so may or may not have reached the core. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and the block answers once any access abandoned by the reset has finished on the core side.
+
+Scan
+----
+
+The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones. The flip-flops keep their inverted value, so a chain inverts its data once for each flip-flop. After a shift the block needs a functional reset of both domains.

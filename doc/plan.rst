@@ -1,0 +1,231 @@
+Uakari-CRW plan
+===============
+
+Uakari-CRW is the coarse raster tile walker of the raster engine. It takes setup triangles from the setup unit, classifies every 16x16-pixel tile of its 16x16-tile screen region as outside, partial or full for each triangle, and writes a 64-bit entry for every covered tile into per-tile queues that the fine rasterizer drains. Each of the GPU's eight raster engines holds one copy. The block is one flat hard macro on ASAP7 with a 1.125 GHz core clock, about 50,000 placed cells and seven SRAM macros.
+
+This is the specification. What is seen at the ports and registers is in the Uakari-CRW interface note, and the two documents together are what the testbench and the model are written from. The classification follows the hierarchical tile test of "Tile-based graphics pipeline for SIMT GP-GPU", section 3 (Tile based Rasterizer): a tile is out, in or on the edge of a polygon, judged at its trivial-reject and trivial-accept corners.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Level and top module
+     - ``uakari_crw``, one flat level
+   * - Core clock
+     - ``clk``, 0.888 ns (1.126 GHz)
+   * - Register clock
+     - ``reg_clk``, 4.0 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 5.0 ns, ``scan_en`` = 1)
+   * - Resets
+     - ``rst_n`` (core) and ``reg_rst_n`` (register port), active low, synchronous to their own clock
+   * - Port prefixes
+     - ``tri_`` setup stream, ``drn_`` drain port, ``reg_`` register port, ``scan_`` scan
+   * - Sizing parameter
+     - ``EVALUATORS``, 8, 16 or 32 tiles classified per evaluation
+
+Arithmetic
+----------
+
+An edge is E = A x + B y + C with A and B signed 18 bits and C signed 40 bits. Pixel coordinates are x = ox + 16 tx + dx, with ox an unsigned 16-bit origin and tx, dx from 0 to 15, so x < 2^17. The products A x and B y are therefore below 2^34 in magnitude, and E fits in 42 bits signed.
+
+The intake folds the origin into C once, in two pipeline stages before the store:
+
+  C' = C + A ox + B oy + t - 1
+
+where t is 1 when the edge counts its ties as inside (a top-left edge, A > 0 or A = 0 and B > 0, or the ``INCLUSIVE`` flag) and 0 otherwise. A pixel is then inside the edge exactly when A (16 tx + dx) + B (16 ty + dy) + C' >= 0, which is a sign test. C' needs 42 bits: |C| < 2^39 and |A ox| + |B oy| < 2^34, and the sum stays below 2^40.
+
+The trivial-reject corner of a tile is the pixel with the largest E and the trivial-accept corner the one with the smallest. For each edge they differ from the tile's first pixel (dx = dy = 0) by constants of the triangle:
+
+  R = 15 max(A, 0) + 15 max(B, 0),   T = 15 min(A, 0) + 15 min(B, 0)
+
+so the edge rejects tile (tx, ty) when 16 tx A + 16 ty B + C' + R < 0 and accepts it when 16 tx A + 16 ty B + C' + T >= 0.
+
+The evaluators work in blocks of tiles. For a block whose first tile is (x0, y0), the stepper computes once per block and edge the base value W = 16 x0 A + 16 y0 B + C' and the two thresholds
+
+  reject threshold = -(W + R),   accept threshold = -(W + T)
+
+The evaluator at offset (i, j) in the block adds only its own fixed offset D = 16 i A + 16 j B, which is 25 bits signed (|16 x 3 x 2^17| x 2 < 2^24), and makes two 42-bit compares: the edge rejects when D is below the reject threshold, and accepts when D is at least the accept threshold. Both thresholds fit in 42 bits by the same bound as C'.
+
+Flags and sequence numbers
+--------------------------
+
+The four flags act after the three edges and the bounding box, in this order: ``DISCARD`` drops every tile, ``NO_ACCEPT`` turns full into partial, and ``FULL_ONLY`` drops partial tiles. A triangle with an empty box (xmin > xmax or ymin > ymax) is walked as one block with no tile in its box and writes nothing. Every triangle, discarded or empty ones too, takes a sequence number.
+
+The store has no room for the 14-bit sequence number (the edge word uses 254 of 256 bits and the depth words leave 8), so the stepper counts it as contexts load. Contexts load in acceptance order, because the store is a FIFO and the bypass is used only when the store is empty.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``crw_intake``
+     - Two-entry input buffer behind the registered ``tri_ready``, the origin captured with each triangle, two-stage rebase of C, store write, and the bypass to the stepper when the store is empty
+   * - ``crw_store``
+     - 64-entry FIFO over one ``fakeram7_64x256`` (3 x 78 edge bits, box and flags, 254 bits) and two ``fakeram7_64x28`` (zmin, zmax)
+   * - ``crw_stepper``
+     - Four triangle contexts, sequence numbers, per-block thresholds, the walk in raster order, the broadcast register
+   * - ``crw_eval_array``
+     - Quadrant repeater registers, ``EVALUATORS`` evaluators (``crw_evaluator``), box mask and flags, the result register
+   * - ``crw_merge``
+     - Sorts each evaluation's covered tiles into per-bank lists, in issue order
+   * - ``crw_queue_writer``
+     - Per-bank write buffers, bank arbitration against drain reads, per-tile pointers, the stall and the stall causes
+   * - ``crw_queue_bank``
+     - One ``fakeram_256x64`` each, four banks
+   * - ``crw_drain``
+     - Tile names, claims, bank reads and ordered responses
+   * - ``crw_regs``
+     - Register port on ``reg_clk`` and its handshake to the core
+   * - ``crw_core_regs``
+     - Origin, stall counters and status on ``clk``
+   * - ``crw_reset``
+     - Pin registers of both resets and the registered regional copies of the core reset
+   * - ``crw_sync``, ``crw_clock_gate``, ``crw_sram_*``
+     - Synchronizer, clock gate and SRAM wrappers
+
+The latency of a triangle that covers one window, with the store empty and no contention, counted in clock edges after the edge that accepts it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - 1, 2
+     - Rebase of C (products, then the sum)
+   * - 3
+     - Context loaded by the bypass
+   * - 4
+     - Broadcast register of the stepper
+   * - 5
+     - Quadrant repeater
+   * - 6, 7
+     - Evaluator offset, then compares and the result register
+   * - 8
+     - Merge output into the bank write buffers
+   * - 9 to 12
+     - Bank writes, one per cycle and bank, so the fourth entry of one bank is written at edge 12
+
+The requirement is 14 edges for the last write. A triangle that goes through the store adds the store write and the read, two edges, and still meets it.
+
+Triangle store
+--------------
+
+The store is single-ported, so a write and a read can't share a cycle. The stepper's read has priority, and it reserves the context that it will fill. The intake holds ``tri_ready`` low in a cycle that a read takes. The intake bypasses the store into a context only when the store is empty, no read is in flight and an unreserved context is free. Without the reservation a triangle waiting at the intake could take the context that an earlier triangle's read is filling, and two triangles would swap or one would be lost. A backlog in the store drains at one triangle a cycle until the bypass takes over again.
+
+The SRAM output is valid for one cycle only, so a context load from the store never takes the stall.
+
+Walk order and per-tile order
+-----------------------------
+
+Each triangle is walked over the blocks of ``EVALUATORS`` tiles that its bounding box touches, in raster order: rows of blocks from top to bottom, and left to right in a row. With 16 evaluators a block is a 4x4-tile window, with 8 it is 4x2 tiles, and with 32 it is 8x4 tiles (two adjacent windows of one triangle).
+
+The stepper holds four contexts. The oldest context issues one evaluation a cycle, and the next context takes over in the cycle after the oldest issues its last block, so the walk has no gap between triangles. Evaluations therefore leave the stepper in triangle order. A tile is evaluated at most once per triangle, so its entries are produced in triangle order. The merge keeps issue order in each bank's write buffer and a tile lives in exactly one bank, so the order holds in the queue.
+
+Bank interleave and addressing
+------------------------------
+
+Tile (tx, ty) lives in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}. Every aligned 4x4 window then puts four tiles in each bank, and any four neighbouring tiles in a row or in a column fall in four different banks, so a raster-order or column-order drain spreads its reads too. A bank address is {ty[3:1], tx[3:1], slot[1:0]}, four slots per tile. Each tile has a two-bit head and a three-bit count in flops (256 tiles, 1,280 flops).
+
+Each bank does one access a cycle, a drain read or a buffered write, and a drain read wins. The four single-port banks give four accesses a cycle and every entry costs one write and one read, so two entries a cycle is the ceiling of a steady state in which the drain keeps up. The sustained rate is the writer's rate while the drain reads at its full rate of one entry a cycle, which takes a quarter of the bank accesses. It needs at least two covered tiles per evaluation on average.
+
+Drain and the claim rule
+------------------------
+
+The drain accepts up to two tile names ahead of the one being answered. When it accepts a name it claims the entries that the tile holds at that moment, by moving the tile's head and count into the drain, and the tile's count goes to zero. The claimed slots still count as occupied for writes until their reads are done, so a write to a tile waits while the tile's count plus its claimed, unread entries is four. The drain accepts a name only when its response buffer has room for four entries beyond those in flight, so the claimed reads issue back to back. It returns the claimed entries oldest first, one a cycle, and a single empty beat for a tile with none. A tile named twice in a row therefore returns each entry once.
+
+Stall
+-----
+
+The stall is one registered signal, computed a cycle ahead in the queue writer. For each bank it takes the buffer's occupancy after this cycle's push, with no credit for pops, and adds the worst-case push of the next evaluation, ``EVALUATORS``/4 entries. The stall is raised when that sum exceeds the buffer depth in any bank. Because nothing is pushed in a stalled cycle, a buffer never overflows.
+
+The buffers are 8 entries deep (12 with 32 evaluators). A window puts exactly four tiles in each bank, so one evaluation can push four entries into one bank, and the depth leaves one evaluation's worth of room for a drain burst on one bank before an ordinary stream stalls.
+
+When the stall is high, every window-pipeline stage holds, from the stepper's walk state through the broadcast, repeater and evaluator registers to the merge output, and the merge pushes nothing. It acts through the clock-gate enables of those stages, so it reaches a few tens of clock gates rather than thousands of flop enables. The stall flop is replicated for the stepper, for each quadrant of the array and for the merge, and synthesis keeps the copies. The intake and the store keep accepting during a stall, context loads from the store go on, and the bank writes keep draining the buffers. The stall counters count, for each bank, the cycles held because of that bank.
+
+Clocks and crossings
+--------------------
+
+``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer.
+
+The constraints bound every crossing with set_max_delay of one core period, with -ignore_clock_latency, and remove its hold check. Sign-off is flat, so the timing of this level is the timing of the whole macro and no partition views are needed.
+
+Resets
+------
+
+The core reset is staged. The pin register of ``rst_n`` clears the port ready flops (``tri_ready``, ``drn_req_ready``) at the first edge after it, and the rest of the core takes the reset one edge later from registered regional copies. A transfer that completes before the reset acts is discarded with the rest of the work in flight. On release the ready flops rise only after the logic behind them has left reset.
+
+A core reset clears the store, contexts, pipeline, buffers, tile pointers, counters and the origin, and aborts a drain response in progress. A register access waits, without ``reg_ack``, until the core has left reset and answered.
+
+A register reset clears only the register block and abandons an access in progress. The core keeps running, and the origin and counters keep their values. A write abandoned that way may or may not have reached the core.
+
+Clock gating
+------------
+
+Every register group is clocked through a ``crw_clock_gate``, whose enable is the reset or the group's load condition, and in the window pipeline the reset or (valid and not stall). A synchronous reset therefore reaches every flop, including those behind a closed gate. Each region has its own registered copy of the reset, as of the stall. With no triangles queued only the clock tree above the gates and a few control flops toggle, which is what the idle target of 15% of the sustained power needs.
+
+Scan
+----
+
+The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1, width to height, at 54% utilization. With about 9,000 um2 of standard cells and 4,540 um2 of macros, the core is about 25,100 um2, or 194 x 129 um. The outline is fixed at RTL freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 17 38
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Place
+   * - store edge words
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - North-west corner, flush north and west, mirrored so its pins face east
+   * - store zmin, zmax
+     - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - Below the 64x256, flush west, mirrored, pins east
+   * - queue banks 0 to 3
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - East court in two columns. Outer column at the east edge with pins west, inner column mirrored with pins east
+
+Data flows west to east: pins, intake, store face, stepper, evaluator array, merge, bank court and drain pins. The two bank columns face each other across a channel of about 48 um that holds the writer, the pointers and the drain (about 2,300 um2 of cells). Each column has a bank flush north and one flush south, and the 45 um gap between them admits the merge data (inner column) and the drain pins (outer column). Every macro's pins are on one vertical edge on M4, and rotation by 90 degrees is not used.
+
+The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of each pin face for hold buffers.
+
+``tri_`` pins are on the west edge, ``drn_`` pins on the east edge, and the register port, both clocks, ``rst_n`` and ``scan_`` pins on the south edge.
+
+Power grid
+----------
+
+The grid has M1 rails, lower straps and M8 and M9 straps that are the block's power pins. Signals stay on M1 to M7. Static IR drop is at most 3% per rail, 21 mV at the typical 0.7 V corner. For the analysis each SRAM is modelled at exactly its stated power: 3.0 mW for the 64x256, 2.0 mW for each 256x64 and 0.5 mW for each 64x28. The kit's SRAM views already carry about 3 mW each from their clock pins at this frequency, so the result rests on the abstract SRAMs and is an estimate. In the GPU's hierarchy the 3% is this level's share of the drop, and the top's own drop comes on top of it.
+
+Timing budgets
+--------------
+
+* Period 888 ps, with 27 ps of setup uncertainty and 8 ps of hold uncertainty, 5% OCV on cells and nets, and 10% on the SRAMs, which have only a typical view. An SRAM access is therefore 240 ps.
+* SRAM read paths make their compare a cycle early and register it, so only a 2:1 mux follows the access into a flop at the pin face.
+* The broadcast goes from the stepper's register over long wires to the quadrant repeaters and then to the evaluators, so no cycle carries both the long wires and the arithmetic.
+* The stall goes from its flops to the clock-gate enables in one cycle, less the gates' earlier clock.
+* Every input goes straight into a flop near its pin and every output comes straight from one. Setup stream 355 ps, drain port 445 ps, register port 1.8 ns and ``rst_n`` 445 ps of outside delay, against the mean clock arrival at the port registers.
+
+Verification
+------------
+
+The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic, each reset alone in mid-traffic with an access in the first cycle after it ends, and random seeds.
