@@ -1,0 +1,17 @@
+// Simulation model of the kit's clock gating cell, for runs outside the sign-off command.
+module ICGx1_ASAP7_75t_R (
+  output logic  GCLK,
+  input  logic  ENA,
+  input  logic  SE,
+  input  logic  CLK
+);
+
+  logic  open_q;
+
+  always_latch begin
+    if (!CLK) open_q = ENA | SE;
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
