@@ -1,0 +1,36 @@
+include = "signoff/uakari_crw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/uakari_crw.v"
+def = "build/flow/final/uakari_crw.def"
+gds = "build/flow/final/uakari_crw.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/uakari_crw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uakari_crw_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
