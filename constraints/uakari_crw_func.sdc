@@ -1,0 +1,2 @@
+set constraints_mode func
+source [file join [file dirname [info script]] uakari_crw.sdc]
