@@ -1,0 +1,6 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops the power analysis
+# (PSM-0021). They carry only the grid, so they get the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
