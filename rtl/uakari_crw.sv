@@ -1,6 +1,6 @@
 // Uakari-CRW coarse raster tile walker, top level.
 module uakari_crw #(
-  parameter int EVALUATORS = 16                    // tiles classified per evaluation: 8, 16 or 32
+  parameter int EVALUATORS = 32                    // tiles classified per evaluation: 8, 16 or 32
 ) (
   // CLOCKS AND RESETS
   input  logic          clk,
