@@ -14,6 +14,7 @@ WORK_HOME = $(BUILD_DIR)/flow
 RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/base
 LOGS = $(WORK_HOME)/logs/asap7/uakari_crw/base
 PLACED_DEF = $(BUILD_DIR)/uakari_crw.placed.def
+PLACED_NETLIST = $(BUILD_DIR)/uakari_crw.placed.v
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 export FLOORPLAN_VALUES = $(BUILD_DIR)/floorplan.mk
@@ -33,7 +34,7 @@ PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
-.PHONY: synth floorplan place picture check ci-place ci clean
+.PHONY: synth floorplan place picture check ci-place ci clean model function equiv early
 
 synth:
 	@$(STAGE) synth --list $(RTL_FILES) --input tools/synth.tcl --input tools/tools.mk \
@@ -56,8 +57,8 @@ floorplan: synth
 place: floorplan
 	@$(STAGE) place --input $(RESULTS)/2_floorplan.odb --input $(RESULTS)/2_floorplan.sdc --input flow/config.mk \
 		$(foreach file,$(PLACE_TCL),--input flow/$(file)) $(FLOW_VALUES) \
-		--output $(RESULTS)/3_place.odb --output $(PLACED_DEF) --output $(SCAN_CHAIN_FILE) \
-		--command '$(ORFS) do-place && PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) \
+		--output $(RESULTS)/3_place.odb --output $(PLACED_DEF) --output $(PLACED_NETLIST) --output $(SCAN_CHAIN_FILE) \
+		--command '$(ORFS) do-place && PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
 			$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) -no_splash flow/write_def.tcl > $(LOGS)/3_6_write_def.log 2>&1'
 
 picture: place
@@ -82,7 +83,35 @@ check: $(addprefix check-,$(MODES))
 
 ci-place: check picture
 
-ci: ci-place
+# SIGN-OFF AND EQUIVALENCE
+SIGNOFF_CONFIG = signoff/uakari_crw.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+model:
+	$(PYTHON) -m pytest -q tests
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function
+
+equiv: place
+	@$(STAGE) equiv --input $(PLACED_NETLIST) $(foreach file,$(shell cat $(RTL_FILES)),--input $(file)) \
+		--output $(BUILD_DIR)/equiv/verdict \
+		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQCHECK) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages \
+			> $(BUILD_DIR)/equiv.log 2>&1 && echo pass > $(BUILD_DIR)/equiv/verdict || { tail -20 $(BUILD_DIR)/equiv.log; exit 1; }'
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
+
+CI_STEPS = model function ci-place equiv early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/flow $(BUILD_DIR)/stamps $(BUILD_DIR)/stage_times.tsv $(FLOORPLAN_VALUES) \
