@@ -224,7 +224,7 @@ The fine rasterizer names a tile on the request channel. The block answers each 
 
 A name claims the entries that its tile's queue holds at the edge that accepts it. Every entry is returned exactly once, by the first response whose name was accepted after the entry reached the queue. An entry that is still in the block's pipeline or write buffers when a name is accepted is returned by a later name. Which response returns a given entry is therefore free, and only the order of each tile's entries across all its responses is defined. When the ``STATUS`` register reads idle, every entry of every accepted triangle is in its queue, so a name then returns all the entries that earlier names did not.
 
-A claimed entry still occupies its queue slot until its beat has been taken. A tile whose queue holds four entries takes no more, and its next entry waits in the block. A waiting entry can fill the block's buffers and stall the walk of later triangles, and ``tri_ready`` then falls once the triangle store is full. The fine rasterizer must therefore drain every tile that it expects to fill. A tile named twice in a row returns each entry once, the second name returning only the entries that arrived after the first was accepted.
+A claimed entry still occupies its queue slot until the drain has read it from the queue into its response buffer, which happens within a few cycles of the claim. A tile whose queue holds four entries takes no more, and its next entry waits in the block. A waiting entry can fill the block's buffers and stall the walk of later triangles, and ``tri_ready`` then falls once the triangle store is full. The fine rasterizer must therefore drain every tile that it expects to fill. A tile named twice in a row returns each entry once, the second name returning only the entries that arrived after the first was accepted.
 
 The sustained rate is at least two entries a cycle, measured over at least 512 cycles after the pipeline has filled, with the drain running at one entry a cycle, covered tiles spread over the 16x16 region and no tile's queue full.
 
@@ -271,7 +271,7 @@ Both resets are synchronous to their own clock and must be held low for at least
 
 A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and ``drn_req_ready`` are low after edge m + 1, and ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
 
-A register access that meets a core reset waits, with ``reg_ack`` low, until the core has left reset, and is then carried out against the reset state. A write made that way takes effect after the reset. An access whose ``reg_ack`` was already high is finished, but a write that it made is cleared by the reset.
+A register access that meets a core reset waits, with ``reg_ack`` low, until the core has left reset, and is then carried out against the reset state. A write made that way takes effect after the reset. An access whose ``reg_ack`` was already high is finished, but a write that it made is cleared by the reset. For a write whose acknowledge is crossing back to ``reg_clk`` while the reset starts (about two ``reg_clk`` cycles), either outcome can happen.
 
 A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned, and a write abandoned so may or may not have reached the core. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and the block answers once any access abandoned by the reset has finished on the core side.
 
