@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner in ``func`` with 5% OCV and 27 ps of setup uncertainty. The records beside this table give the cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - Trial synthesis, 8 / 16 / 32 evaluators (trial_synthesis.rst)
+     - a0862a4
+     - synthesis
+     - 0 / 0 / 0 (estimate)
+     -
+     -
+     -
+     -
+     - 37,631 / 42,962 / 54,036
+     -
+   * - First placement, 32 evaluators (placement_e32.rst)
+     - see record
+     - detailed placement
+     - -5.6
+     - -9.5
+     - not timed
+     - not routed
+     - not routed
+     - 57,437
+     - 14,441
