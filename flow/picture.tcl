@@ -18,5 +18,5 @@ gui::set_display_controls "Blockages/*" visible true
 # Offscreen there is no window to take the area from, so the die is named.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -resolution 0.1 -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+save_image -resolution $::env(PICTURE_RESOLUTION) -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
   $::env(PICTURE)
