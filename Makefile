@@ -63,7 +63,7 @@ place: floorplan
 
 picture: place
 	@$(STAGE) picture --input $(PLACED_DEF) --input flow/picture.tcl --output $(BUILD_DIR)/placed.png \
-		--command 'QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PLATFORM_LEF=$(PLATFORM_LEF) PICTURE=$(BUILD_DIR)/placed.png \
+		--command 'QT_QPA_PLATFORM=offscreen PLACED_DEF=$(PLACED_DEF) PLATFORM_LEF=$(PLATFORM_LEF) PICTURE=$(BUILD_DIR)/placed.png PICTURE_RESOLUTION=0.25 \
 			openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit flow/picture.tcl > $(LOGS)/3_7_picture.log 2>&1'
 
 # The flow's run target pipes the session through tee, which hides its exit
