@@ -22,24 +22,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "uakari_crw_tb",
-    "files": ["tb/uakari_crw_tb.sv"],
+    "files": [
+      "tb/uakari_crw_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=stall",
+      "+test=order",
+      "+test=drain",
+      "+test=arith",
+      "+test=origin",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/crw_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/uakari_crw_func.sdc"]},
-  "goal": {"figure": "bench_entries_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Tile-based graphics pipeline for SIMT GP-GPU, section 3 (Tile based Rasterizer)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/uakari_crw_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_entries_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Tile-based graphics pipeline for SIMT GP-GPU, section 3 (Tile based Rasterizer)"
+    ]
+  }
 }

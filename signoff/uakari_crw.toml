@@ -2,9 +2,9 @@ include = "signoff/uakari_crw.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/uakari_crw.v"
-def = "build/flow/final/uakari_crw.def"
-gds = "build/flow/final/uakari_crw.gds"
+synth = "build/synth/uakari_crw.v"
+def = "build/uakari_crw.final.def"
+gds = "build/uakari_crw.final.gds"
 
 # MODES
 [[mode]]
@@ -34,3 +34,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
