@@ -104,7 +104,7 @@ module crw_merge #(
 
   // Blocks are aligned to their size
   always_ff @(posedge clk) begin
-    if (eval_valid) begin
+    if (!reset && eval_valid) begin
       assert (eval_tile_x0 % 4'(BLOCK_W) == 4'd0 && eval_tile_y0 % 4'(BLOCK_H) == 4'd0);
     end
   end
