@@ -262,7 +262,7 @@ Other addresses read 0 and ignore writes. ``reg_rdata`` is zero while ``reg_ack`
 
 A write to ``ORIGIN`` takes effect at one core clock edge during the access. A triangle accepted at or before that edge uses the old origin, and every later one the new. A triangle accepted before ``reg_req`` rises therefore uses the old origin, one accepted after ``reg_ack`` rises the new one, and the order is free for a triangle accepted in between. A change of origin never waits for the pipeline to drain.
 
-A stall cycle counts once in the counter of every bank that caused it. A counter that is being incremented when a write clears it reads either 0 or 1 afterwards.
+The tiles are spread over four queue banks, and tile (tx, ty) is in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}, read as a two-bit number. A stall cycle counts once in the counter of every bank that caused it. A counter that is being incremented when a write clears it reads either 0 or 1 afterwards.
 
 Reset
 -----
