@@ -35,3 +35,29 @@ The miss is within the 44 ps (5% of the period) allowed at placement. The thresh
 The placement check passed in both modes (no unconstrained endpoint, no unmatched constraint, legal and fixed macros, connected supplies), the floorplan check passed (17 chains with 13,858 flops), the placed netlist was proved equal to the RTL, and the early sign-off run passed lock, taps, sdc, constrained and exceptions. Hold, clock tree, routing and parasitics were not judged at this stage.
 
 The picture is ``placed_e32.png``. The hold rooms show as empty strips east of the store and the inner bank column and west of the outer bank column.
+
+Placement density
+-----------------
+
+The density map (``placed_density_e32.png``, drawn by ``flow/density.tcl`` from the placed DEF, 10 um bins) answers the court question of the design review (R10). The bins were averaged over the regions below from the map's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Mean density
+     - Worst bin
+   * - Bank court channel, between the two hold rooms (x 137 to 165 um)
+     - 46%
+     - 67%
+   * - Court between the north and south banks (y 43 to 86 um)
+     - 57%
+     - 66%
+   * - Store pin face, beyond its hold room (x 45 to 65 um, y 81 to 128 um)
+     - 52%
+     - 67%
+   * - Evaluator array (x 60 to 110 um)
+     - 57%
+     - 67%
+
+The court holds the writer, pointers and drain well below the 80 to 90% that the review feared for a 35 um channel, so the 48 um channel stands. No bin of the design exceeds 67%.
