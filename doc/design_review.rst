@@ -67,3 +67,8 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Medium
      - Each SRAM is modelled at exactly its stated power.
      - The sign-off power report per SRAM instance, and the IR drop per rail.
+   * - R12
+     - With 32 evaluators the plan issued two evaluations a cycle, lane 0 before lane 1, possibly of two triangles. Two lanes of different triangles need two contexts to issue at once and a merge that orders them, which the stepper and merge of 8 and 16 do not have.
+     - Medium
+     - A block of 32 evaluators is 8x4 tiles of one triangle, walked like a window. Per-tile order follows as for 16, the bank buffers take eight entries a cycle and are 12 deep, and a narrow triangle uses half of the array.
+     - Every testbench run at ``EVALUATORS`` = 32, and the workload's rate (2.328 entries a cycle).

@@ -27,7 +27,7 @@ Names
    * - Port prefixes
      - ``tri_`` setup stream, ``drn_`` drain port, ``reg_`` register port, ``scan_`` scan
    * - Sizing parameter
-     - ``EVALUATORS``, 8, 16 or 32 tiles classified per evaluation
+     - ``EVALUATORS``, 8, 16 or 32 tiles classified per evaluation, set to 32
 
 Arithmetic
 ----------
@@ -50,14 +50,14 @@ The evaluators work in blocks of tiles. For a block whose first tile is (x0, y0)
 
   reject threshold = -(W + R),   accept threshold = -(W + T)
 
-The evaluator at offset (i, j) in the block adds only its own fixed offset D = 16 i A + 16 j B, which is 25 bits signed (|16 x 3 x 2^17| x 2 < 2^24), and makes two 42-bit compares: the edge rejects when D is below the reject threshold, and accepts when D is at least the accept threshold. Both thresholds fit in 42 bits by the same bound as C'.
+The evaluator at offset (i, j) in the block adds only its own fixed offset D = 16 i A + 16 j B and makes two 42-bit compares: the edge rejects when D is below the reject threshold, and accepts when D is at least the accept threshold. In a 4x4 window D is 25 bits signed (16 x (3 + 3) x 2^17 < 2^24). In the 8x4 block of 32 evaluators i reaches 7, so D needs 26 bits, and each evaluator sizes its offset from its own position. Both thresholds fit in 42 bits by the same bound as C'.
 
 Flags and sequence numbers
 --------------------------
 
-The four flags act after the three edges and the bounding box, in this order: ``DISCARD`` drops every tile, ``NO_ACCEPT`` turns full into partial, and ``FULL_ONLY`` drops partial tiles. A triangle with an empty box (xmin > xmax or ymin > ymax) is walked as one block with no tile in its box and writes nothing. Every triangle, discarded or empty ones too, takes a sequence number.
+The four flags act after the three edges and the bounding box, in this order: ``DISCARD`` drops every tile, ``NO_ACCEPT`` turns full into partial, and ``FULL_ONLY`` drops partial tiles. The intake rewrites the box of a ``DISCARD`` triangle or an empty box (xmin > xmax or ymin > ymax) to one that covers no tile, so the triangle is walked as one block that writes nothing. Every triangle, discarded or empty ones too, takes a sequence number.
 
-The store has no room for the 14-bit sequence number (the edge word uses 254 of 256 bits and the depth words leave 8), so the stepper counts it as contexts load. Contexts load in acceptance order, because the store is a FIFO and the bypass is used only when the store is empty.
+The store has no room for the 14-bit sequence number (the edge word uses 252 of 256 bits, since ``INCLUSIVE`` is folded into C' and ``DISCARD`` into the box, and the depth words leave 4), so the stepper counts it as contexts load. Contexts load in acceptance order, because the store is a FIFO and the bypass is used only when the store is empty.
 
 Units and pipeline
 ------------------
@@ -71,7 +71,7 @@ Units and pipeline
    * - ``crw_intake``
      - Two-entry input buffer behind the registered ``tri_ready``, the origin captured with each triangle, two-stage rebase of C, store write, and the bypass to the stepper when the store is empty
    * - ``crw_store``
-     - 64-entry FIFO over one ``fakeram7_64x256`` (3 x 78 edge bits, box and flags, 254 bits) and two ``fakeram7_64x28`` (zmin, zmax)
+     - 64-entry FIFO over one ``fakeram7_64x256`` (3 x 78 edge bits, box and flags, 252 bits) and two ``fakeram7_64x28`` (zmin, zmax)
    * - ``crw_stepper``
      - Four triangle contexts, sequence numbers, per-block thresholds, the walk in raster order, the broadcast register
    * - ``crw_eval_array``
@@ -106,22 +106,26 @@ The latency of a triangle that covers one window, with the store empty and no co
    * - 3
      - Context loaded by the bypass
    * - 4
-     - Broadcast register of the stepper
+     - Broadcast register of A and B, and the issue register of the block (C', position, box mask, flags, sequence, depth)
    * - 5
-     - Quadrant repeater
-   * - 6, 7
-     - Evaluator offset, then compares and the result register
+     - Thresholds of the block in the stepper, and the quadrant repeaters of A and B
+   * - 6
+     - Threshold repeaters, and the evaluators' offsets
+   * - 7
+     - Compares, box and flags, and the result register of the array
    * - 8
      - Merge output into the bank write buffers
    * - 9 to 12
      - Bank writes, one per cycle and bank, so the fourth entry of one bank is written at edge 12
+
+The thresholds travel one edge behind the coefficients. That gives the stepper a whole cycle for the threshold sums, needs no second threshold register per quadrant, and still keeps the long broadcast wires and the arithmetic in separate cycles. A bank write buffer that is empty passes its first entry straight to the SRAM.
 
 The requirement is 14 edges for the last write. A triangle that goes through the store adds the store write and the read, two edges, and still meets it.
 
 Triangle store
 --------------
 
-The store is single-ported, so a write and a read can't share a cycle. The stepper's read has priority, and it reserves the context that it will fill. The intake holds ``tri_ready`` low in a cycle that a read takes. The intake bypasses the store into a context only when the store is empty, no read is in flight and an unreserved context is free. Without the reservation a triangle waiting at the intake could take the context that an earlier triangle's read is filling, and two triangles would swap or one would be lost. A backlog in the store drains at one triangle a cycle until the bypass takes over again.
+The store is single-ported, so a write and a read can't share a cycle. The stepper's read has priority, and it reserves the context that it will fill. In a cycle that a read takes, the rebase stages hold and the intake's second buffer entry takes the one triangle that the registered ``tri_ready`` let in. ``tri_ready`` is the flag of that entry being free, so it falls only when the buffer fills behind a full store or a run of reads. The intake bypasses the store into a context only when the store is empty, no read is in flight and an unreserved context is free. Without the reservation a triangle waiting at the intake could take the context that an earlier triangle's read is filling, and two triangles would swap or one would be lost. A backlog in the store drains at one triangle a cycle until the bypass takes over again.
 
 The SRAM output is valid for one cycle only, so a context load from the store never takes the stall.
 
@@ -143,6 +147,10 @@ Drain and the claim rule
 ------------------------
 
 The drain accepts up to two tile names ahead of the one being answered. When it accepts a name it claims the entries that the tile holds at that moment, by moving the tile's head and count into the drain, and the tile's count goes to zero. The claimed slots still count as occupied for writes until their reads are done, so a write to a tile waits while the tile's count plus its claimed, unread entries is four. The drain accepts a name only when its response buffer has room for four entries beyond those in flight, so the claimed reads issue back to back. It returns the claimed entries oldest first, one a cycle, and a single empty beat for a tile with none. A tile named twice in a row therefore returns each entry once.
+
+A name accepted at edge a is claimed at a + 1, read from its bank at a + 2 and registered in the bank at a + 3, and its first beat is on the pins after a + 4. The response buffer holds 16 beats (15 and the output register). A name is admitted with room for four beats, and four more for a name still on the ready flop, beyond every beat already claimed or in flight. With 16 beats the drain keeps one beat a cycle for tiles of any count from 0 to 4, where 12 beats would give 0.66 a cycle for tiles of one entry. ``drn_rsp_ready`` goes from its pin to the output register's clock gate and the buffer pointers, because a beat must leave at the edge that samples it.
+
+A register access takes about eight ``reg_clk`` cycles from ``reg_req`` to the fall of ``reg_ack``, with ``reg_ack`` rising about six cycles after ``reg_req``.
 
 Stall
 -----
@@ -229,3 +237,17 @@ Verification
 ------------
 
 The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic, each reset alone in mid-traffic with an access in the first cycle after it ends, and random seeds.
+
+The workload run measures the sustained rate at the intake, because the drain returns at most one entry a cycle. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk, and then divides the entries of the triangles accepted over 512 cycles by 512. The drain runs at one entry a cycle throughout.
+
+Known weaknesses of the testbench, from its mutation runs and from reading the rate condition:
+
+* The queues gain at least one entry a cycle while the writer runs at two and the drain at one, so over a 512-cycle window some tiles' queues fill (42 of 198 names returned four entries in the workload). The rate condition "no tile's queue full" therefore holds only at the start of the window, and the run reports the rate rather than failing on it.
+* The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. It survives in the mutation check as undecided, not as proved.
+* The register port's recovery state after an abandoned access (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding it at zero survives.
+* The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
+
+Size
+----
+
+Trial synthesis of the full RTL gave 37,631, 42,962 and 54,036 cells at 8, 16 and 32 evaluators (run record ``runs/trial_synthesis.rst``). The evaluator array came out at a third of its estimate and the intake at twice, so 32 is the value nearest the planned 50,000 cells, and ``EVALUATORS`` is 32. A block is then 8x4 tiles, two adjacent windows of one triangle, and each bank buffer takes up to eight entries a cycle and is 12 entries deep. A triangle whose box spans one window column still takes a whole block, so narrow triangles use half of the array.
