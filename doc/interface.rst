@@ -267,7 +267,7 @@ The tiles are spread over four queue banks, and tile (tx, ty) is in bank {ty[0] 
 Reset
 -----
 
-Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock.
+Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock. At power-up both are asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. The register port's request flop is unknown until its own reset, and a core that left reset first could take it for an access and write ``ORIGIN``. After power-up either reset can be applied alone.
 
 A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and ``drn_req_ready`` are low after edge m + 1, and ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
 

@@ -522,6 +522,7 @@ module uakari_crw_tb;
   logic [31:0] reset_value = '0;
   logic [31:0] reset_other = '0;
   int   reset_count = 0;
+  bit   register_port_reset = 0;      // power-up order: the register port is reset before rst_n rises
   int   reset_m = 1;                  // first edge that samples rst_n low
   int   reset_n = -1;                 // first edge that samples rst_n high again
   bit   reset_settled = 0;
@@ -977,7 +978,7 @@ module uakari_crw_tb;
       @(negedge clk);
       quiet_cycles++;
       if (!finished) core_cycle();
-      if (startup && edges >= 6) begin
+      if (startup && edges >= 6 && register_port_reset) begin
         rst_n = 1;
         reset_n = edges + 1;
         core_in_reset = 0;
@@ -1304,6 +1305,7 @@ module uakari_crw_tb;
 
     reg_rst_n = 0;
     repeat (3) @(negedge reg_clk);
+    register_port_reset = 1;
     reg_rst_n = 1;
     @(negedge reg_clk);
     reg_checks = 1;
