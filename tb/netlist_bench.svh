@@ -1,0 +1,46 @@
+// DUT PORTS
+logic         clk = 0;
+logic         rst_n = 0;
+logic         reg_clk = 0;
+logic         reg_rst_n = 0;
+logic         tri_valid = 0;
+logic         tri_ready;
+logic [295:0] tri_data = '0;
+logic         drn_req_valid = 0;
+logic         drn_req_ready;
+logic [7:0]   drn_req_tile = '0;
+logic         drn_rsp_valid;
+logic         drn_rsp_ready = 0;
+logic [7:0]   drn_rsp_tile;
+logic [63:0]  drn_rsp_entry;
+logic         drn_rsp_last;
+logic         drn_rsp_empty;
+logic         reg_req = 0;
+logic         reg_we = 0;
+logic [3:0]   reg_addr = '0;
+logic [31:0]  reg_wdata = '0;
+logic         reg_ack;
+logic [31:0]  reg_rdata;
+logic         scan_en = 0;
+logic [16:0]  scan_in = '0;
+logic [16:0]  scan_out;
+
+uakari_crw dut (.*);
+
+// ERRORS AND VERDICT
+int errors = 0;
+
+function automatic void fail(string text);
+  errors++;
+  if (errors <= 20) $display("%0t ERROR %s", $realtime, text);
+endfunction
+
+task automatic end_run();
+  if (errors > 0) begin
+    $display("%0d errors", errors);
+    $display("BENCH FAIL");
+  end else begin
+    $display("BENCH PASS");
+  end
+  $finish;
+endtask
