@@ -58,6 +58,15 @@ export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_REG_CLK = 1
 export SCAN_ENABLE_MAX_FANOUT = 100
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Timing is repaired in the hook, once the constraints have seen the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10 # ps, as in the constraints
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -26,6 +26,35 @@ proc find_sram {master_name pattern} {
   return [lindex $found 0]
 }
 
+# The router reaches the SRAM pins only along the tracks of their layer,
+# which the row grid misses, so the macro moves by less than a track pitch,
+# down or, at the south edge of the core, up.
+proc snap_to_tracks {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  set shape [lindex [[lindex [[[lindex $pins 0] getMTerm] getMPins] 0] getGeometry] 0]
+  set grid [$::block findTrackGrid [$shape getTechLayer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set box [[lindex $pins 0] getBBox]
+  set shift [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step}]
+  lassign [$inst getLocation] x y
+  set y [expr {$y - $shift}]
+  if {$y < [$::core yMin]} {
+    incr y $step
+  }
+  $inst setLocation $x $y
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step} {
+      utl::error FLW 914 "[$inst getName]/[[$iterm getMTerm] getName] lies off the tracks of its layer"
+    }
+  }
+}
+
 # Positions are snapped down onto the site grid, so a macro flush with the
 # north or east edge of the core stays inside it by less than a site.
 proc place_sram {inst x y orient} {
@@ -34,6 +63,7 @@ proc place_sram {inst x y orient} {
   set y [expr {[$core yMin] + ($y - [$core yMin]) / $::row_height * $::row_height}]
   $inst setOrient $orient
   $inst setLocation $x $y
+  snap_to_tracks $inst
   $inst setPlacementStatus LOCKED
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
@@ -48,14 +78,23 @@ proc place_sram {inst x y orient} {
   # The pin face follows from the pins as placed. The room is a hard blockage
   # through placement and turns soft when placement ends (hold_room.tcl), so
   # that no ordinary cell is placed or legalized there but repair can still
-  # put hold buffers there.
+  # put hold buffers there. It covers only the span of the input pins, so that
+  # the read path's cells stand right in front of the data outputs. A room over
+  # the outputs too drives those cells into the corner below it, where the read
+  # data then crowd the routing.
   set pin_sum 0
   set pin_count 0
+  set input_low [$box yMax]
+  set input_high [$box yMin]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin_box [$iterm getBBox]
     incr pin_sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     incr pin_count
+    if {[$iterm getIoType] eq "INPUT"} {
+      set input_low [expr {min($input_low, [$pin_box yMin])}]
+      set input_high [expr {max($input_high, [$pin_box yMax])}]
+    }
   }
   if {$pin_sum / $pin_count > ([$box xMin] + [$box xMax]) / 2} {
     set room_x1 [$box xMax]
@@ -64,7 +103,9 @@ proc place_sram {inst x y orient} {
     set room_x1 [expr {max([$box xMin] - $::hold_room, [$core xMin])}]
     set room_x2 [$box xMin]
   }
-  odb::dbBlockage_create $::block $room_x1 [$box yMin] $room_x2 [$box yMax] $inst
+  set room_y1 [expr {max($input_low - $::row_height, [$box yMin])}]
+  set room_y2 [expr {min($input_high + $::row_height, [$box yMax])}]
+  odb::dbBlockage_create $::block $room_x1 $room_y1 $room_x2 $room_y2 $inst
 }
 
 # STORE

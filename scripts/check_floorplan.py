@@ -190,7 +190,8 @@ def check_macros(design, settings, floorplan, macros, failures):
             failures.append(f"{names[0]} is {component[3]}, not {orient}")
         if pin_face(component, macros) != face:
             failures.append(f"{names[0]} has its pins facing {pin_face(component, macros)}, not {face}")
-        check_hold_room(design, names[0], placed[pattern or master], pin_face(component, macros), core, room, failures)
+        check_hold_room(design, names[0], placed[pattern or master], pin_face(component, macros),
+                        input_span(component, macros), core, room, failures)
     if len(placed) != len(wanted):
         return
 
@@ -211,15 +212,30 @@ def check_macros(design, settings, floorplan, macros, failures):
             failures.append(f"macro placement: {rule} does not hold")
 
 
-def check_hold_room(design, name, box, face, core, room, failures):
+def input_span(component, macros):
+    """Lowest and highest edge of the placed macro's input pins."""
+    master, _, y, orient = component
+    lef = macros[master]
+    edges = [edge for pin, rects in lef.pins.items() if lef.directions.get(pin) == "INPUT"
+             for rect in rects for edge in (rect[2], rect[4])]
+    if not edges:
+        raise CheckError(f"{master} has no input pins in its LEF")
+    low, high = min(edges), max(edges)
+    if orient in ("S", "FS"):
+        low, high = lef.height - high, lef.height - low
+    return y + low, y + high
+
+
+def check_hold_room(design, name, box, face, span, core, room, failures):
     x1, y1, x2, y2 = box
+    low, high = span
     edge = x2 if face == "east" else x1
     depth = min(room, core[2] - x2) if face == "east" else min(room, x1 - core[0])
     for kind, bx1, by1, bx2, by2 in design["blockages"]:
         touches = abs((bx1 if face == "east" else bx2) - edge) < 0.001
-        if kind == "soft" and touches and by1 <= y1 + 0.001 and by2 >= y2 - 0.001 and bx2 - bx1 >= depth - 0.001:
+        if kind == "soft" and touches and by1 <= low + 0.001 and by2 >= high - 0.001 and bx2 - bx1 >= depth - 0.001:
             return
-    failures.append(f"{name} has no {room} um soft keep-out in front of its {face} pin face")
+    failures.append(f"{name} has no {room} um soft keep-out in front of the input pins on its {face} pin face")
 
 
 def driver(design, nets_by_pin, macros, instance, pin):
