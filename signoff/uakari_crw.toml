@@ -19,14 +19,17 @@ sdc = ["constraints/uakari_crw_shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = { typical = "build/views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+lib = { typical = "build/views/fakeram7_64x28.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
+lib = { typical = "build/views/fakeram_256x64.lib" }
 
 # SCAN
 [[inserted]]
@@ -36,7 +39,11 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
 # POWER
+# Each SRAM is modelled at exactly its specified power: the typical views
+# are the kit's with their power tables at zero (make views), and the
+# figures below are added per instance.
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 2.0, fakeram7_64x28 = 0.5 }
