@@ -34,7 +34,7 @@ PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
-.PHONY: synth floorplan place picture check ci-place ci clean model function equiv early
+.PHONY: synth floorplan place picture check ci-place ci clean model function equiv early views final-checks signoff cts grt route eco finish
 
 synth:
 	@$(STAGE) synth --list $(RTL_FILES) --input tools/synth.tcl --input tools/tools.mk \
@@ -83,9 +83,63 @@ check: $(addprefix check-,$(MODES))
 
 ci-place: check picture
 
+# CLOCK TREE, ROUTING AND FINISH
+# Routing may take twice the threads of the other stages.
+ROUTE_CORES = 8
+REPORTS = $(WORK_HOME)/reports/asap7/uakari_crw/base
+CTS_TCL = rc.tcl cts_setup.tcl cts_repair.tcl
+FINAL_DEF = $(BUILD_DIR)/uakari_crw.final.def
+FINAL_NETLIST = $(BUILD_DIR)/uakari_crw.final.v
+FINAL_GDS = $(BUILD_DIR)/uakari_crw.final.gds
+
+# $(call clock_tree,LOG,ODB,SDC,REPORT[,SETTINGS]): insertion and skew per clock,
+# written to REPORT only if every clock has a tree
+clock_tree = rm -f $(4) && $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_tree.tcl) RUN_LOG_NAME_STEM=$(1) \
+	CLOCK_ODB=$(2) CLOCK_SDC=$(3) CLOCK_REPORT=$(4) $(5) > /dev/null 2>&1 && cat $(4)
+
+cts: place
+	@$(STAGE) cts --input $(RESULTS)/3_place.odb --input $(RESULTS)/3_place.sdc --input $(SDC) --input flow/config.mk \
+		$(foreach file,$(CTS_TCL),--input flow/$(file)) --input scripts/clock_tree.tcl $(FLOW_VALUES) \
+		--output $(RESULTS)/4_cts.odb --output $(RESULTS)/4_cts.sdc --output $(BUILD_DIR)/clock_tree_cts.rpt \
+		--command '$(ORFS) do-cts && $(call clock_tree,4_2_clock_tree,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.sdc,$(BUILD_DIR)/clock_tree_cts.rpt)'
+
+grt: cts
+	@$(STAGE) grt --input $(RESULTS)/4_cts.odb --input $(RESULTS)/4_cts.sdc --input flow/config.mk --input flow/rc.tcl \
+		$(FLOW_VALUES) --value '$(ROUTE_CORES)' --output $(RESULTS)/5_1_grt.odb --output $(RESULTS)/5_1_grt.sdc \
+		--command '$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt'
+
+route: grt
+	@$(STAGE) route --input $(RESULTS)/5_1_grt.odb --input $(RESULTS)/5_1_grt.sdc --input flow/config.mk --input flow/rc.tcl \
+		$(FLOW_VALUES) --value '$(ROUTE_CORES)' --output $(RESULTS)/5_2_route.odb --output $(RESULTS)/5_3_fillcell.odb \
+		--command '$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && markers=$$(grep -c "violation type" $(REPORTS)/5_route_drc.rpt); \
+			echo "detailed route: $$markers markers in $(REPORTS)/5_route_drc.rpt"; test "$$markers" = 0 \
+			&& $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_3_fillcell'
+
+# The flow's run target hides the exit status, so the database written is the verdict.
+eco: route
+	@$(STAGE) eco --input $(RESULTS)/5_3_fillcell.odb --input $(RESULTS)/5_1_grt.sdc --input flow/config.mk --input flow/rc.tcl \
+		--input flow/eco.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' --output $(RESULTS)/5_route.odb --output $(RESULTS)/5_route.sdc \
+		--command 'rm -f $(RESULTS)/5_route.odb && $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+			RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1; test -f $(RESULTS)/5_route.odb || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }'
+
+finish: eco
+	@$(STAGE) finish --input $(RESULTS)/5_route.odb --input $(RESULTS)/5_route.sdc --input flow/config.mk --input flow/rc.tcl \
+		--input scripts/clock_tree.tcl $(FLOW_VALUES) \
+		--output $(RESULTS)/6_final.odb --output $(FINAL_DEF) --output $(FINAL_NETLIST) --output $(FINAL_GDS) \
+		--output $(BUILD_DIR)/clock_tree_final.rpt \
+		--command '$(ORFS) do-finish do-gds && cp $(RESULTS)/6_final.def $(FINAL_DEF) && cp $(RESULTS)/6_final.v $(FINAL_NETLIST) \
+			&& cp $(RESULTS)/6_final.gds $(FINAL_GDS) \
+			&& $(call clock_tree,6_2_clock_tree,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,$(BUILD_DIR)/clock_tree_final.rpt,CLOCK_SPEF=$(RESULTS)/6_final.spef)'
+
 # SIGN-OFF AND EQUIVALENCE
 SIGNOFF_CONFIG = signoff/uakari_crw.toml
 FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The sign-off configuration reads the SRAM views from here, whatever BUILD is.
+SRAM_VIEWS = build/views
+SRAM_LIBERTY = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+views:
+	$(PYTHON) scripts/sram_views.py --out $(SRAM_VIEWS) $(SRAM_LIBERTY)
 
 model:
 	$(PYTHON) -m pytest -q tests
@@ -99,10 +153,28 @@ equiv: place
 		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQCHECK) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages \
 			> $(BUILD_DIR)/equiv.log 2>&1 && echo pass > $(BUILD_DIR)/equiv/verdict || { tail -20 $(BUILD_DIR)/equiv.log; exit 1; }'
 
-early: place
+early: place views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
 CI_STEPS = model function ci-place equiv early
+
+# WHOLE SIGN-OFF
+# The own checks run on the final netlist, with the flow's extracted parasitics for power.
+FINAL_CHECKS = CHECK_NETLIST=$(FINAL_NETLIST) CHECK_CHAINS=$(SCAN_CHAIN_FILE) CHECK_DEF=$(FINAL_DEF) \
+	CHECK_SPEF=$(RESULTS)/6_final.spef
+
+final-checks: finish
+	@passed=0; failed=0; \
+	for check in scan-sim xprop bounds power-ratio; do \
+		if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "final check $$check failed"; fi; \
+	done; \
+	$(SLVT_SHARE) $(FINAL_DEF) || failed=$$((failed + 1)); \
+	echo "final checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG) ; status=$$?; $(MAKE) --no-print-directory final-checks || status=1; exit $$status
 
 ci:
 	@passed=0; failed=0; \
@@ -115,4 +187,8 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/flow $(BUILD_DIR)/stamps $(BUILD_DIR)/stage_times.tsv $(FLOORPLAN_VALUES) \
-		$(PLACED_DEF) $(SCAN_CHAIN_FILE) $(BUILD_DIR)/placed.png $(BUILD_DIR)/check_*
+		$(PLACED_DEF) $(SCAN_CHAIN_FILE) $(BUILD_DIR)/placed.png $(BUILD_DIR)/check_* \
+		$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(BUILD_DIR)/clock_tree_*.rpt
+
+# NETLIST CHECKS
+include scripts/checks.mk
