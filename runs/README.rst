@@ -36,3 +36,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - not routed
      - 57,437
      - 14,441
+   * - First route, 32 evaluators (route_e32.rst)
+     - c1929d1
+     - GDS
+     - +24.6 (sign-off timing)
+     - 0
+     - +3.5
+     - 3 edges one track over the reserve at global route
+     - 0
+     - 64,630
+     - 10,633
