@@ -182,6 +182,11 @@ Clock gating
 
 Every register group is clocked through a ``crw_clock_gate``, whose enable is the reset or the group's load condition, and in the window pipeline the reset or (valid and not stall). A synchronous reset therefore reaches every flop, including those behind a closed gate. Each region has its own registered copy of the reset, as of the stall. With no triangles queued only the clock tree above the gates and a few control flops toggle, which is what the idle target of 15% of the sustained power needs.
 
+Clock tree
+----------
+
+The tree builder sees no SRAM clock pin. Each SRAM is hung afterwards on its own buffer, fed from the nearest ungated register net of ``clk``, so the SRAMs are neither clocked early on a macro tree of their own nor late at the end of a long leaf wire. They take their clock 25 to 61 ps ahead of the register mean at SS, which covers part of their input hold. The clock gates sit near the top of their subtrees, at a mean depth of 4.8 buffers against 6.0 for the registers, so that in idle only the tree above the gates toggles. Clock wires are estimated on M5. The project's own report (``scripts/clock_tree.tcl``) gives insertion and skew per clock and corner after the tree and on the final layout.
+
 Scan
 ----
 
@@ -215,7 +220,7 @@ The outline is a rectangle of 1.5:1, width to height, at 54% utilization. With a
 
 Data flows west to east: pins, intake, store face, stepper, evaluator array, merge, bank court and drain pins. The two bank columns face each other across a channel of about 48 um that holds the writer, the pointers and the drain (about 2,300 um2 of cells). Each column has a bank flush north and one flush south, and the 45 um gap between them admits the merge data (inner column) and the drain pins (outer column). Every macro's pins are on one vertical edge on M4, and rotation by 90 degrees is not used.
 
-The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of each pin face for hold buffers.
+The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of the input pins of each SRAM for hold buffers. The room covers only the span of the input pins. The store's 256 read outputs sit together at the bottom of its face, and a room over the whole face pushed the cells that read and write the store into the corner below it, where global routing overflowed.
 
 ``tri_`` pins are on the west edge, ``drn_`` pins on the east edge, and the register port, both clocks, ``rst_n`` and ``scan_`` pins on the south edge.
 
