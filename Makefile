@@ -133,7 +133,7 @@ finish: eco
 
 # SIGN-OFF AND EQUIVALENCE
 SIGNOFF_CONFIG = signoff/uakari_crw.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The sign-off configuration reads the SRAM views from here, whatever BUILD is.
 SRAM_VIEWS = build/views
 SRAM_LIBERTY = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
