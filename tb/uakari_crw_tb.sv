@@ -947,7 +947,8 @@ module uakari_crw_tb;
 
     rsp_ready_now = manual ? manual_ready : ($urandom_range(99) < drain_ready);
     drn_rsp_ready = rsp_ready_now;
-    beat = drn_rsp_valid === 1'b1 && rsp_ready_now;
+    // The outputs start from any value, and the power-up reset clears them only after its third edge.
+    beat = drn_rsp_valid === 1'b1 && rsp_ready_now && edges >= 3;
     if (beat) take_beat();
     rsp_valid_before = drn_rsp_valid === 1'b1;
     rsp_taken_before = beat;
