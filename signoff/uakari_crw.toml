@@ -47,3 +47,19 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 2.0, fakeram7_64x28 = 0.5 }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_request", "u_core_regs.core_acknowledge"]
+reason = "the register port's four-phase request and the core's acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.op_data", "u_regs.op_write", "u_regs.op_address"]
+reason = "held by the register port from before its request rises until the acknowledge returns, and taken by the core only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_read_data"]
+reason = "read snapshot held by the core from before its acknowledge rises until the request falls, and taken by the port only under the synchronized acknowledge"
