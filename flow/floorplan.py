@@ -112,14 +112,23 @@ def snap(value, grid):
     return round(math.floor(value / grid + 1e-9) * grid, 4)
 
 
-def outline(cell_area, block_area, utilization, aspect):
-    """Core width and height at the utilization, with whole sites and an even row count."""
-    core = (cell_area + block_area) / utilization
-    width = math.sqrt(core * aspect)
-    height = width / aspect
-    width = snap(width + SITE_WIDTH / 2, SITE_WIDTH)
-    height = snap(height + ROW_HEIGHT, 2 * ROW_HEIGHT)
-    return width, height
+def outline(cell_area, block_area, utilization, aspect, rows=None):
+    """Core width and height for a die of the given aspect, with whole sites and an even row count.
+
+    Without a row count, the count whose utilization lies nearest the target is taken.
+    """
+    def core_for(count):
+        height = count * ROW_HEIGHT
+        width = snap(aspect * (height + 2 * MARGIN) - 2 * MARGIN + SITE_WIDTH / 2, SITE_WIDTH)
+        return width, height
+
+    if rows is None:
+        estimate = math.sqrt((cell_area + block_area) / utilization / aspect) / ROW_HEIGHT
+        candidates = [2 * pairs for pairs in range(int(estimate / 2) - 2, int(estimate / 2) + 3)]
+        rows = min(candidates, key=lambda count: abs((cell_area + block_area) / math.prod(core_for(count)) - utilization))
+    if rows % 2:
+        raise ValueError(f"an odd row count ({rows}) breaks the rail pattern")
+    return core_for(rows)
 
 
 def main():
@@ -135,7 +144,9 @@ def main():
     aspect = float(settings["FLOORPLAN_ASPECT"])
     macros = read_lef(args.lef)
     cell_area, block_area, counts = netlist_area(args.netlist, macros)
-    width, height = outline(cell_area, block_area, target / 100, aspect)
+    # Once the outline is frozen its row count is a setting, and the utilization is only reported.
+    frozen_rows = int(settings["FLOORPLAN_CORE_ROWS"]) if "FLOORPLAN_CORE_ROWS" in settings else None
+    width, height = outline(cell_area, block_area, target / 100, aspect, frozen_rows)
     utilization = 100 * (cell_area + block_area) / (width * height)
 
     core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
