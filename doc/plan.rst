@@ -252,6 +252,11 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * The register port's recovery state after an abandoned access (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding it at zero survives.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 87a8ec5, after the first whole sign-off run found nothing in it to change. From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with the report's line. The outline was fixed at the same point from the measured area: 54,029 synthesized cells of 8,536 um2 and 4,541 um2 of macros give a core of 470 rows, 191.43 x 126.90 um at 53.8% utilization, in a die of 193.59 x 129.06 um (24,984 um2), which is 1.5:1.
+
 Size
 ----
 
