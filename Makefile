@@ -34,7 +34,7 @@ PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
-.PHONY: synth floorplan place picture check ci-place ci clean model function equiv early views final-checks signoff cts grt route eco finish
+.PHONY: synth floorplan place picture final-picture check ci-place ci clean model function equiv early views final-checks signoff cts grt route eco finish
 
 synth:
 	@$(STAGE) synth --list $(RTL_FILES) --input tools/synth.tcl --input tools/tools.mk \
@@ -131,6 +131,11 @@ finish: eco
 			&& cp $(RESULTS)/6_final.gds $(FINAL_GDS) \
 			&& $(call clock_tree,6_2_clock_tree,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,$(BUILD_DIR)/clock_tree_final.rpt,CLOCK_SPEF=$(RESULTS)/6_final.spef)'
 
+final-picture: finish
+	@$(STAGE) final-picture --input $(FINAL_DEF) --input flow/picture.tcl --output $(BUILD_DIR)/final.png \
+		--command 'QT_QPA_PLATFORM=offscreen PLACED_DEF=$(FINAL_DEF) PLATFORM_LEF=$(PLATFORM_LEF) PICTURE=$(BUILD_DIR)/final.png PICTURE_RESOLUTION=0.25 \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit flow/picture.tcl > $(LOGS)/6_3_picture.log 2>&1'
+
 # SIGN-OFF AND EQUIVALENCE
 SIGNOFF_CONFIG = signoff/uakari_crw.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -192,3 +197,64 @@ clean:
 
 # NETLIST CHECKS
 include scripts/checks.mk
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, since with
+# several corners loaded every model gets the slow clock-to-output. The models
+# are written without the constraints' driving cells, which OpenROAD's
+# write_timing_model counts into every arc through the clock port.
+HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_CORNERS = slow typ fast
+FINAL_ODB = $(RESULTS)/6_final.odb
+HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/uakari_crw_$(corner).lib $(HANDOFF)/uakari_crw_$(corner).spef)
+HANDOFF_ABSTRACT = $(HANDOFF)/uakari_crw.lef $(foreach mode,$(MODES),$(HANDOFF)/uakari_crw_$(mode).sdc)
+HANDOFF_COPIES = $(HANDOFF)/uakari_crw.gds $(HANDOFF)/uakari_crw.v
+
+# $(call corner_liberty,SS): the cells of every threshold flavor at one corner, and the SRAMs.
+# The kit's later SIMPLE view at FF (250407) is left out, as in the flow and sign-off, because
+# a library read last gives the delays of every cell that it shares with an earlier one.
+corner_liberty = $(filter-out %_250407.lib.gz,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*)) $(SRAM_LIBERTY)
+LIBERTY_slow = $(call corner_liberty,SS)
+LIBERTY_typ = $(call corner_liberty,TT)
+LIBERTY_fast = $(call corner_liberty,FF)
+HANDOFF_SESSION = DESIGN_NAME=uakari_crw HANDOFF_ODB=$(FINAL_ODB) \
+	RCX_RULES=$(ASAP7)/rcx_patterns.rules SLOW_LIB_FILES="$(LIBERTY_slow)" \
+	TYP_LIB_FILES="$(LIBERTY_typ)" FAST_LIB_FILES="$(LIBERTY_fast)" \
+	$(PNR_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
+# $(call handoff_log,NAME): the session's log, shown in part if it fails
+handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+
+.PHONY: handoff-timing handoff-abstract handoff
+
+handoff-timing: finish
+	@$(STAGE) handoff-timing --input $(FINAL_ODB) --input $(RESULTS)/6_final.sdc --input flow/timing_model.tcl --input flow/corners.tcl \
+		$(FLOW_VALUES) --value '$(HANDOFF_CORNERS)' $(foreach file,$(HANDOFF_TIMING),--output $(file)) \
+		--command 'mkdir -p $(HANDOFF) $(HANDOFF_WORK) && rm -f $(HANDOFF_TIMING) \
+			&& grep -v "^set_driving_cell .*-library " $(RESULTS)/6_final.sdc > $(HANDOFF_WORK)/model.sdc \
+			&& for corner in $(HANDOFF_CORNERS); do \
+				CORNERS=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_SPEF=$(HANDOFF)/uakari_crw_$$corner.spef \
+				HANDOFF_LIBERTY=$(HANDOFF)/uakari_crw_$$corner.lib $(HANDOFF_SESSION) flow/timing_model.tcl \
+				$(call handoff_log,timing_$$corner); done'
+
+handoff-abstract: handoff-timing
+	@$(STAGE) handoff-abstract --input $(FINAL_ODB) --input $(HANDOFF)/uakari_crw_slow.spef \
+		--input flow/mode_sdc.tcl --input flow/abstract_lef.tcl --input flow/corners.tcl $(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
+		$(FLOW_VALUES) $(foreach file,$(HANDOFF_ABSTRACT),--output $(file)) \
+		--command 'rm -f $(HANDOFF_ABSTRACT) \
+			&& HANDOFF_LEF=$(HANDOFF)/uakari_crw.lef $(HANDOFF_SESSION) flow/abstract_lef.tcl $(call handoff_log,abstract_lef) \
+			&& for mode in $(MODES); do \
+				CORNERS="slow fast" HANDOFF_SPEF=$(HANDOFF)/uakari_crw_slow.spef \
+				HANDOFF_MODE_SDC=constraints/uakari_crw_$$mode.sdc HANDOFF_SDC=$(HANDOFF)/uakari_crw_$$mode.sdc \
+				$(HANDOFF_SESSION) flow/mode_sdc.tcl $(call handoff_log,sdc_$$mode); done'
+
+handoff: handoff-abstract
+	@$(STAGE) handoff --input $(FINAL_GDS) --input $(FINAL_NETLIST) --input $(FINAL_DEF) $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) \
+		--input scripts/check_handoff.py --input scripts/check_floorplan.py --input scripts/gate_level.py --input flow/floorplan.py \
+		--input rtl/uakari_crw.sv \
+		$(foreach file,$(HANDOFF_COPIES) $(HANDOFF_WORK)/check.rpt,--output $(file)) \
+		--command 'rm -f $(HANDOFF_WORK)/check.rpt && cp $(FINAL_GDS) $(HANDOFF)/uakari_crw.gds && cp $(FINAL_NETLIST) $(HANDOFF)/uakari_crw.v \
+			&& $(PYTHON) scripts/check_handoff.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --def $(FINAL_DEF) \
+				--modes $(MODES) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBERTY_$(corner))) \
+				--sta "sta -threads $(NUM_CORES)" \
+				--work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.rpt'
