@@ -17,7 +17,7 @@ Views
    * - GDS
      - The routed macro with its fill, merged with the kit's cell layouts
    * - LEF
-     - Size, pins, routing obstructions on M1 to M7, and the M8 and M9 power straps as pins
+     - Size, pins, obstructions over the whole die on M1 to M9, and the M8 and M9 power straps as pins
    * - Liberty
      - Timing models at the slow, typical and fast corners, each written with one corner loaded
    * - Netlist
@@ -37,7 +37,7 @@ The macro is a rectangle of 1.5:1. The setup stream (``tri_``) enters on the wes
 Power
 -----
 
-The block's supply pins are the M8 and M9 straps of VDD and VSS, which the top's grid must join over their whole length. Signals inside the macro use M1 to M7 only, so the top may route over it on M8 and M9 only where its own grid leaves room. The static IR drop inside the macro stays within 3% of the supply with the SRAMs at their stated powers (3.0 mW for the 64x256, 2.0 mW for each 256x64, 0.5 mW for each 64x28). That 3% is this level's share, and the top's own drop comes on top of it.
+The block's supply pins are the M8 and M9 straps of VDD and VSS, which the top's grid must join over their whole length. Signals inside the macro use M1 to M7 only, but the LEF obstructs M8 and M9 too, so the top routes no signal over the macro. The static IR drop inside the macro stays within 3% of the supply with the SRAMs at their stated powers (3.0 mW for the 64x256, 2.0 mW for each 256x64, 0.5 mW for each 64x28). That 3% is this level's share, and the top's own drop comes on top of it.
 
 Clocks and timing
 -----------------
@@ -82,7 +82,7 @@ Clocks and timing
      - 2.0 ns in ``shift``
      -
 
-Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``, which also drives the clock gate of the drain's output register. The Liberty models count the clock's insertion inside the macro (about 236 ps at SS and 137 ps at FF for ``clk``), so the top's tree should balance against the models' clock pin latency rather than against zero.
+Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``, which also drives the clock gate of the drain's output register. The Liberty models count the clock's insertion inside the macro (248 ps at SS, 182 ps at TT and 145 ps at FF for ``clk``), so the top's tree should balance against the models' clock pin latency rather than against zero. The models already carry the 5% derates of the block's constraints, so the top should not derate the macro's arcs again. They leave out the bounds on the crossings between ``clk`` and ``reg_clk``, which lie inside the macro.
 
 Resets and scan
 ---------------
