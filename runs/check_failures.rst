@@ -43,3 +43,15 @@ Each check that the project writes was run once on a bad input, made by hand in 
    * - Testbench against the model's cases
      - Expected-entry files corrupted
      - BENCH FAIL with the mismatching tile and entry
+   * - ``scripts/check_handoff.py``
+     - LEF with the pin ``drn_rsp_last`` removed
+     - Failed: the port has no pin
+   * - ``scripts/check_handoff.py``
+     - Typical SPEF cut short, and the fast SPEF missing
+     - Failed on the syntax error, and on the missing view
+   * - ``scripts/check_handoff.py``
+     - Slow Liberty with the arcs of ``rst_n`` pointed at a pin that does not exist
+     - Failed: ``rst_n`` has no setup or hold arc to a clock
+   * - ``scripts/sram_views.py``
+     - A file with no Liberty power table
+     - Failed (exit 1)
