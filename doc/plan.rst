@@ -249,7 +249,7 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 
 * The queues gain at least one entry a cycle while the writer runs at two and the drain at one, so over a 512-cycle window some tiles' queues fill (42 of 198 names returned four entries in the workload). The rate condition "no tile's queue full" therefore holds only at the start of the window, and the run reports the rate rather than failing on it.
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. It survives in the mutation check as undecided, not as proved.
-* The register port's recovery state after an abandoned access (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding it at zero survives.
+* The register port's recovery count after a register reset (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding that bit at zero survives. By reasoning, not by a test: the core drops an abandoned acknowledge within about three ``clk`` cycles of the port's request falling, and the acknowledge's synchronizer then clears it within two ``reg_clk`` edges, so the shortened count of the mutant still starts no access on a stale acknowledge at the specified clocks. The full count keeps the port safe for a core clock slower than specified.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
 
 RTL freeze
