@@ -6,8 +6,8 @@ PNR_EXE = /usr/local/bin/laypnr
 SIM = poppy sim
 # $(SIM_VERILATE) OPTIONS..: the simulator's build with Verilator's options and C++ harnesses
 SIM_VERILATE = poppy verilate
-# $(EQCHECK) NETLIST WORK_DIR [--stages DIR] [--files LIST]: prove a netlist equal to the RTL
-EQCHECK = python3 $(TOOLS_DIR)/equiv.py
+# $(EQUIVALENCE) NETLIST WORK_DIR [--stages DIR] [--files LIST]: prove a netlist equal to the RTL
+EQUIVALENCE = python3 $(TOOLS_DIR)/equiv.py
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 SLVT_SHARE = python3 $(TOOLS_DIR)/../scripts/slvt_share.py
