@@ -155,7 +155,7 @@ function:
 equiv: place
 	@$(STAGE) equiv --input $(PLACED_NETLIST) $(foreach file,$(shell cat $(RTL_FILES)),--input $(file)) \
 		--output $(BUILD_DIR)/equiv/verdict \
-		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQCHECK) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages \
+		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQUIVALENCE) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages \
 			> $(BUILD_DIR)/equiv.log 2>&1 && echo pass > $(BUILD_DIR)/equiv/verdict || { tail -20 $(BUILD_DIR)/equiv.log; exit 1; }'
 
 early: place views

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write copies of the kit's SRAM Liberty views with every power table at zero."""
 
 import argparse
 import os
@@ -17,7 +16,7 @@ def zero_values(match):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write copies of the SRAM Liberty views with every power table at zero.")
     parser.add_argument("--out", required=True, help="folder for the copies")
     parser.add_argument("views", nargs="+", help="Liberty files of the SRAM macros")
     args = parser.parse_args()
