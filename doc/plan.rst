@@ -38,7 +38,7 @@ The intake folds the origin into C once, in two pipeline stages before the store
 
   C' = C + A ox + B oy + t - 1
 
-where t is 1 when the edge counts its ties as inside (a top-left edge, A > 0 or A = 0 and B > 0, or the ``INCLUSIVE`` flag) and 0 otherwise. A pixel is then inside the edge exactly when A (16 tx + dx) + B (16 ty + dy) + C' >= 0, which is a sign test. C' needs 42 bits: |C| < 2^39 and |A ox| + |B oy| < 2^34, and the sum stays below 2^40.
+where t is 1 when the edge counts its ties as inside (a top-left edge, A > 0 or A = 0 and B > 0, or the ``INCLUSIVE`` flag) and 0 otherwise. A pixel is then inside the edge exactly when A (16 tx + dx) + B (16 ty + dy) + C' >= 0, which is a sign test. C' needs 42 bits, because C is below 2^39 in magnitude and A ox + B oy below 2^34, so the sum stays below 2^40.
 
 The trivial-reject corner of a tile is the pixel with the largest E and the trivial-accept corner the one with the smallest. For each edge they differ from the tile's first pixel (dx = dy = 0) by constants of the triangle:
 
