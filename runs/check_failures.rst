@@ -55,3 +55,5 @@ Each check that the project writes was run once on a bad input, made by hand in 
    * - ``scripts/sram_views.py``
      - A file with no Liberty power table
      - Failed (exit 1)
+
+The floorplan check once failed on a good chain. After the outline was fixed, placement drove a scan input through a CKINVDCx20 inverter that synthesis had used for data, and the check, which looked through BUF, HB and INV cells only, reported chain 8 as broken (``u_merge.merge_zmax[11]`` not fed from ``u_merge.merge_zmax[12]``). The scan shift simulation of the same layout had passed. The check now treats CKINVDC cells as inverters, and a chain file with two flops of chain 8 swapped still fails it.

@@ -259,9 +259,10 @@ def driver(design, nets_by_pin, macros, instance, pin):
             return None
         instance, pin = sources[0]
         master = components.get(instance, ("",))[0]
-        if not re.match(r"^(BUF|HB|INV)", master):
+        # Synthesis also uses the kit's CKINVDC cells as plain inverters.
+        if not re.match(r"^(BUF|HB|INV|CKINVDC)", master):
             return instance, pin, inverted
-        inverted ^= master.startswith("INV")
+        inverted ^= master.startswith(("INV", "CKINVDC"))
         pin = "A"
     return None
 
