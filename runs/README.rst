@@ -46,3 +46,23 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 64,630
      - 10,633
+   * - Whole sign-off, run 1 (signoff_run1.rst)
+     - c1929d1
+     - sign-off, FAIL on crossings and gate-level runs
+     - +24.6
+     - 0
+     - +3.5
+     - as route_e32
+     - 0
+     - 64,630
+     - 10,633
+   * - Whole sign-off, run 2 (signoff_run2.rst)
+     - 1685e70
+     - sign-off, SIGNOFF PASS
+     - +21.8
+     - 0
+     - +4.3
+     - 3 edges one track over the reserve at global route
+     - 0
+     - 64,317
+     - 10,608
