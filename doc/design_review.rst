@@ -72,3 +72,8 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Medium
      - A block of 32 evaluators is 8x4 tiles of one triangle, walked like a window. Per-tile order follows as for 16, the bank buffers take eight entries a cycle and are 12 deep, and a narrow triangle uses half of the array.
      - Every testbench run at ``EVALUATORS`` = 32, and the workload's rate (2.328 entries a cycle).
+   * - R13
+     - At power-up the core leaves reset before the register port has been reset. The port's request flop is still unknown, reaches the core as an access, and can write ``ORIGIN`` with whatever the port's data flops hold (2 of 148 random starts in the four-state and random-start checks).
+     - Medium
+     - The interface note requires ``rst_n`` to stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles at power-up, and the integration notes repeat it. The RTL is unchanged, because each reset alone after power-up is already safe.
+     - Four-state reset check on the final netlist (``make xprop``), and the testbench's power-up order in every run.
