@@ -66,3 +66,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 64,317
      - 10,608
+   * - Placement at the fixed outline, CI (``make ci``)
+     - 3028301
+     - detailed placement
+     - -10.5
+     - -37.9
+     - not timed
+     - not routed
+     - not routed
+     - 57,548
+     -
