@@ -67,7 +67,7 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 64,317
      - 10,608
    * - Placement at the fixed outline, CI (``make ci``)
-     - 3028301
+     - 8d3f567
      - detailed placement
      - -10.5
      - -37.9
