@@ -62,7 +62,7 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - +21.8
      - 0
      - +4.3
-     - 3 edges one track over the reserve at global route
+     - 1 edge one track over the 25% reserve at global route, with free tracks
      - 0
      - 64,317
      - 10,608
