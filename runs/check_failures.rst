@@ -52,6 +52,9 @@ Each check that the project writes was run once on a bad input, made by hand in 
    * - ``scripts/check_handoff.py``
      - Slow Liberty with the arcs of ``rst_n`` pointed at a pin that does not exist
      - Failed: ``rst_n`` has no setup or hold arc to a clock
+   * - ``scripts/clock_tree.tcl``
+     - The placed database, before the clock tree
+     - Failed: clk and reg_clk have no tree buffer after their ports, and no report was written
    * - ``scripts/sram_views.py``
      - A file with no Liberty power table
      - Failed (exit 1)
