@@ -76,3 +76,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - not routed
      - 57,548
      -
+   * - ``make signoff`` from a clean checkout (signoff_clean.rst)
+     - 3028301
+     - sign-off, SIGNOFF PASS and own checks passed
+     - +21.8
+     - 0
+     - +4.3
+     - 1 edge one track over the 25% reserve at global route, with free tracks
+     - 0
+     - 64,317
+     - 10,608
