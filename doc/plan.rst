@@ -243,6 +243,8 @@ Verification
 
 The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic, each reset alone in mid-traffic with an access in the first cycle after it ends, and random seeds.
 
+The sign-off command runs the testbench on the RTL and on both netlists, and judges coverage, mutants, equivalence, crossings, timing, layout and the decks. The project's own checks cover what it does not measure, on the final netlist (``make final-checks``): a scan shift through every chain in ``shift`` mode, a four-state simulation from unknown state in which no control output is unknown after reset and a tile named right after reset returns an empty beat, the latency of a one-window triangle and the hold of every window-pipeline clock gate while its stall copy is high, the idle-to-full ratio of standard-cell power from the ``idle`` and ``workload`` runs with the extracted parasitics at the typical corner, and the SLVT share. The floorplan check holds the placed design to the outline, keep-outs, pin sides, macro orientation, routing layers and scan chains in CI.
+
 The workload run measures the sustained rate at the intake, because the drain returns at most one entry a cycle. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk, and then divides the entries of the triangles accepted over 512 cycles by 512. The drain runs at one entry a cycle throughout.
 
 Known weaknesses of the testbench, from its mutation runs and from reading the rate condition:
