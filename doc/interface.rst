@@ -46,42 +46,42 @@ Every port is registered next to its pin. Every input is sampled on the rising e
      - in
      - ``clk``
      - Setup triangle, packed as in the table below.
-   * - ``drn_req_valid``
+   * - ``drn_req_valid[1:0]``
      - in
      - ``clk``
-     - A tile is named on ``drn_req_tile``.
-   * - ``drn_req_ready``
+     - Lane l names a tile on its name field.
+   * - ``drn_req_ready[1:0]``
      - out
      - ``clk``
-     - The block accepts a tile name at this edge if ``drn_req_valid`` is high.
-   * - ``drn_req_tile[7:0]``
+     - Lane l accepts a tile name at this edge if its ``drn_req_valid`` is high.
+   * - ``drn_req_tile[15:0]``
      - in
      - ``clk``
-     - Tile name, ``{ty[3:0], tx[3:0]}``.
-   * - ``drn_rsp_valid``
+     - Tile name of lane l in bits ``8l+7 : 8l``, ``{ty[3:0], tx[3:0]}``.
+   * - ``drn_rsp_valid[1:0]``
      - out
      - ``clk``
-     - A response beat is offered.
-   * - ``drn_rsp_ready``
+     - Lane l offers a response beat.
+   * - ``drn_rsp_ready[1:0]``
      - in
      - ``clk``
-     - The fine rasterizer takes the beat at this edge if ``drn_rsp_valid`` is high.
-   * - ``drn_rsp_tile[7:0]``
+     - The fine rasterizer takes lane l's beat at this edge if its ``drn_rsp_valid`` is high.
+   * - ``drn_rsp_tile[15:0]``
      - out
      - ``clk``
-     - The tile that the beat answers.
-   * - ``drn_rsp_entry[63:0]``
+     - The tile that lane l's beat answers, in bits ``8l+7 : 8l``.
+   * - ``drn_rsp_entry[127:0]``
      - out
      - ``clk``
-     - Queue entry, zero on an empty beat.
-   * - ``drn_rsp_last``
+     - Queue entry of lane l in bits ``64l+63 : 64l``, zero on an empty beat.
+   * - ``drn_rsp_last[1:0]``
      - out
      - ``clk``
-     - Last beat of the response to one tile name.
-   * - ``drn_rsp_empty``
+     - Last beat of lane l's response to one tile name.
+   * - ``drn_rsp_empty[1:0]``
      - out
      - ``clk``
-     - The tile had no entry to return. Only with ``drn_rsp_last``.
+     - Lane l's tile had no entry to return. Only with its ``drn_rsp_last``.
    * - ``reg_req``
      - in
      - ``reg_clk``
@@ -119,7 +119,7 @@ Every port is registered next to its pin. Every input is sampled on the rising e
      -
      - Scan chain outputs. Their value is undefined while ``scan_en`` is low.
 
-Both valid/ready streams follow the usual rules. A transfer happens at a rising edge at which both valid and ready are high. Once valid is raised, the sender holds it and the data stable until the transfer. Ready may rise and fall in any cycle, and the block never makes ready wait for valid.
+The setup stream and each drain lane's two channels are valid/ready streams with the usual rules. A transfer happens at a rising edge at which both valid and ready are high. Once valid is raised, the sender holds it and the data stable until the transfer. Ready may rise and fall in any cycle, and the block never makes ready wait for valid.
 
 Setup triangle
 --------------
@@ -215,18 +215,24 @@ Tile queues and the drain port
 
 Each tile has a queue of four entries. The entries of one tile always leave the block in sequence order, whatever the order in which the triangles' tiles were classified. Entries of different tiles have no order between them.
 
-The fine rasterizer names a tile on the request channel. The block answers each accepted name in acceptance order, with one response on the response channel:
+The drain port has two lanes, 0 and 1, each with a request and a response channel of its own. Lane l serves the tiles with ty[0] ^ tx[1] = l, which are the tiles of banks 2l and 2l + 1. The lanes are independent, and neither waits for the other. Everything below holds for each lane on its own, with the signals of that lane.
+
+The fine rasterizer names a tile on the lane's request channel. The lane answers each accepted name in acceptance order, with one response on its response channel:
 
 * when the tile has entries to return, one beat per entry, oldest first, with ``drn_rsp_last`` on the final beat;
 * otherwise one beat with ``drn_rsp_empty`` and ``drn_rsp_last`` high and the entry zero.
 
-``drn_rsp_tile`` carries the name on every beat. While ``drn_rsp_valid`` is low, ``drn_rsp_tile``, ``drn_rsp_entry``, ``drn_rsp_last`` and ``drn_rsp_empty`` are zero. The block accepts a name while it answers earlier ones, so a response can follow the previous one without a gap. With ``drn_rsp_ready`` held high and names offered ahead, the drain returns one entry a cycle.
+A name of a tile that belongs to the other lane claims nothing and is answered with one empty beat.
+
+``drn_rsp_tile`` carries the name on every beat. While ``drn_rsp_valid`` is low, ``drn_rsp_tile``, ``drn_rsp_entry``, ``drn_rsp_last`` and ``drn_rsp_empty`` are zero. The block accepts a name while it answers earlier ones, so a response can follow the previous one without a gap. With ``drn_rsp_ready`` held high and names of tiles with entries offered ahead, a lane returns one entry a cycle.
 
 A name claims the entries that its tile's queue holds at the edge that accepts it. Every entry is returned exactly once, by the first response whose name was accepted after the entry reached the queue. An entry that is still in the block's pipeline or write buffers when a name is accepted is returned by a later name. Which response returns a given entry is therefore free, and only the order of each tile's entries across all its responses is defined. When the ``STATUS`` register reads idle, every entry of every accepted triangle is in its queue, so a name then returns all the entries that earlier names did not.
 
 A claimed entry still occupies its queue slot until the drain has read it from the queue into its response buffer, which happens within a few cycles of the claim. A tile whose queue holds four entries takes no more, and its next entry waits in the block. A waiting entry can fill the block's buffers and stall the walk of later triangles, and ``tri_ready`` then falls once the triangle store is full. The fine rasterizer must therefore drain every tile that it expects to fill. A tile named twice in a row returns each entry once, the second name returning only the entries that arrived after the first was accepted.
 
-The sustained rate is at least two entries a cycle, measured over at least 512 cycles after the pipeline has filled, with the drain running at one entry a cycle, covered tiles spread over the 16x16 region and no tile's queue full.
+The sustained rate is at least two entries a cycle with both lanes draining. It is the number of entries of the triangles accepted in a window of at least 4,096 cycles, divided by the window's length, where the window starts after the pipeline has filled and starts and ends with the same number of entries accepted but not yet returned. During the window both lanes take every beat and are offered names of tiles that hold entries, and the covered tiles are spread over the 16x16 region.
+
+A triangle whose box lies in one aligned block of 8x4 tiles (tx from 8i to 8i + 7 and ty from 4j to 4j + 3) takes one cycle of the walker. While the walk is not stalled and a context is free, the block accepts such triangles back to back at one a cycle, and it returns to that rate within a few cycles after a backlog in the triangle store has drained.
 
 Register port
 -------------
@@ -260,7 +266,7 @@ A register access is a four-phase handshake on ``reg_clk``. The host raises ``re
 
 Other addresses read 0 and ignore writes. ``reg_rdata`` is zero while ``reg_ack`` is low, and after a write. A read returns a value that the register held at some edge during the access.
 
-A write to ``ORIGIN`` takes effect at one core clock edge during the access. A triangle accepted at or before that edge uses the old origin, and every later one the new. A triangle accepted before ``reg_req`` rises therefore uses the old origin, one accepted after ``reg_ack`` rises the new one, and the order is free for a triangle accepted in between. A change of origin never waits for the pipeline to drain.
+A write to ``ORIGIN`` takes effect at one core clock edge during the access. A triangle accepted at or before that edge uses the old origin, and every later one the new. A triangle accepted before ``reg_req`` rises therefore uses the old origin, one accepted after ``reg_ack`` rises the new one, and the order is free for a triangle accepted in between. A change of origin never waits for the pipeline to drain. The origin is taken with the triangle at the edge that accepts it, so a triangle that waits inside the block behind a full store keeps the origin that it was accepted with.
 
 The tiles are spread over four queue banks, and tile (tx, ty) is in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}, read as a two-bit number. A stall cycle counts once in the counter of every bank that caused it. A counter that is being incremented when a write clears it reads either 0 or 1 afterwards.
 
@@ -269,7 +275,7 @@ Reset
 
 Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock. At power-up both are asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. The register port's request flop is unknown until its own reset, and a core that left reset first could take it for an access and write ``ORIGIN``. After power-up either reset can be applied alone.
 
-A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and ``drn_req_ready`` are low after edge m + 1, and ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
+A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and both lanes' ``drn_req_ready`` are low after edge m + 1, and both lanes' ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
 
 A register access that meets a core reset waits, with ``reg_ack`` low, until the core has left reset, and is then carried out against the reset state. A write made that way takes effect after the reset. An access whose ``reg_ack`` was already high is finished, but a write that it made is cleared by the reset. For a write whose acknowledge is crossing back to ``reg_clk`` while the reset starts (about two ``reg_clk`` cycles), either outcome can happen.
 

@@ -83,7 +83,7 @@ Units and pipeline
    * - ``crw_queue_bank``
      - One ``fakeram_256x64`` each, four banks
    * - ``crw_drain``
-     - Tile names, claims, bank reads and ordered responses
+     - One drain lane: tile names, claims, reads from the lane's two banks and ordered responses (two instances)
    * - ``crw_regs``
      - Register port on ``reg_clk`` and its handshake to the core
    * - ``crw_core_regs``
@@ -127,6 +127,8 @@ Triangle store
 
 The store is single-ported, so a write and a read can't share a cycle. The stepper's read has priority, and it reserves the context that it will fill. In a cycle that a read takes, the rebase stages hold and the intake's second buffer entry takes the one triangle that the registered ``tri_ready`` let in. ``tri_ready`` is the flag of that entry being free, so it falls only when the buffer fills behind a full store or a run of reads. The intake bypasses the store into a context only when the store is empty, no read is in flight and an unreserved context is free. Without the reservation a triangle waiting at the intake could take the context that an earlier triangle's read is filling, and two triangles would swap or one would be lost. A backlog in the store drains at one triangle a cycle until the bypass takes over again.
 
+When the store is empty and only the read of its last triangle keeps the next one from the bypass, the next triangle waits one cycle at the hand-off and then takes the bypass, provided that a context beyond the reserved one is free. Written into the store instead, it would be read in the following cycle, and that read would block the write of the triangle behind it. Back-to-back triangles would then alternate between a write and a read at one triangle every two cycles for as long as they keep coming.
+
 The SRAM output is valid for one cycle only, so a context load from the store never takes the stall.
 
 Walk order and per-tile order
@@ -141,14 +143,16 @@ Bank interleave and addressing
 
 Tile (tx, ty) lives in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}. Every aligned 4x4 window then puts four tiles in each bank, and any four neighbouring tiles in a row or in a column fall in four different banks, so a raster-order or column-order drain spreads its reads too. A bank address is {ty[3:1], tx[3:1], slot[1:0]}, four slots per tile. Each tile has a two-bit head and a three-bit count in flops (256 tiles, 1,280 flops).
 
-Each bank does one access a cycle, a drain read or a buffered write, and a drain read wins. The four single-port banks give four accesses a cycle and every entry costs one write and one read, so two entries a cycle is the ceiling of a steady state in which the drain keeps up. The sustained rate is the writer's rate while the drain reads at its full rate of one entry a cycle, which takes a quarter of the bank accesses. It needs at least two covered tiles per evaluation on average.
+Each bank does one access a cycle, a drain read or a buffered write, and a drain read wins. The four single-port banks give four accesses a cycle and every entry costs one write and one read, so two entries a cycle is the ceiling of a steady state in which the drain keeps up. The drain therefore has two lanes, and lane l reads only banks 2l and 2l + 1, the tiles with ty[0] ^ tx[1] = l. Each lane returns at most one entry a cycle, so the two together match the writer, and they never contend for a bank or share a tile. The sustained rate is the writer's rate while both lanes read at their full rate, which takes half of the bank accesses. It is reached only while every bank does a read or a write in every cycle, and it needs more than two covered tiles per evaluation on average, so that the walk can make up for the cycles that the stall takes.
 
 Drain and the claim rule
 ------------------------
 
+The two lanes are identical and independent, and each has its own name port, claims, read cursor, response buffer and output register. A lane that is given a tile of the other lane claims nothing and answers with one empty beat. The rest of this section describes one lane.
+
 The drain accepts up to two tile names ahead of the one being answered. When it accepts a name it claims the entries that the tile holds at that moment, by moving the tile's head and count into the drain, and the tile's count goes to zero. The claimed slots still count as occupied for writes until their reads are done, so a write to a tile waits while the tile's count plus its claimed, unread entries is four. The drain accepts a name only when its response buffer has room for four entries beyond those in flight, so the claimed reads issue back to back. It returns the claimed entries oldest first, one a cycle, and a single empty beat for a tile with none. A tile named twice in a row therefore returns each entry once.
 
-A name accepted at edge a is claimed at a + 1, read from its bank at a + 2 and registered in the bank at a + 3, and its first beat is on the pins after a + 4. The response buffer holds 16 beats (15 and the output register). A name is admitted with room for four beats, and four more for a name still on the ready flop, beyond every beat already claimed or in flight. With 16 beats the drain keeps one beat a cycle for tiles of any count from 0 to 4, where 12 beats would give 0.66 a cycle for tiles of one entry. ``drn_rsp_ready`` goes from its pin to the output register's clock gate and the buffer pointers, because a beat must leave at the edge that samples it.
+A name accepted at edge a is claimed at a + 1, read from its bank at a + 2 and registered in the bank at a + 3, and its first beat is on the pins after a + 4. The response buffer holds 16 beats (15 and the output register). A name is admitted with room for four beats, and four more for a name still on the ready flop, beyond every beat already claimed or in flight. With 16 beats the drain keeps one beat a cycle for tiles of any count from 0 to 4, where 12 beats would give 0.66 a cycle for tiles of one entry. ``drn_rsp_ready`` goes from its pin to the output register's clock gate and the buffer pointers, because a beat must leave at the edge that samples it. A registered copy of ready would be a cycle late: after a beat is taken with ready high, the next beat would leave at the following edge even with ready low and be lost, and waiting for the copy instead would offer a taken beat twice.
 
 A register access takes about eight ``reg_clk`` cycles from ``reg_req`` to the fall of ``reg_ack``, with ``reg_ack`` rising about six cycles after ``reg_req``.
 
@@ -236,20 +240,20 @@ Timing budgets
 * SRAM read paths make their compare a cycle early and register it, so only a 2:1 mux follows the access into a flop at the pin face.
 * The broadcast goes from the stepper's register over long wires to the quadrant repeaters and then to the evaluators, so no cycle carries both the long wires and the arithmetic.
 * The stall goes from its flops to the clock-gate enables in one cycle, less the gates' earlier clock.
-* Every input goes straight into a flop near its pin and every output comes straight from one. Setup stream 355 ps, drain port 445 ps, register port 1.8 ns and ``rst_n`` 445 ps of outside delay, against the mean clock arrival at the port registers.
+* Every input goes straight into a flop near its pin and every output comes straight from one, except ``drn_rsp_ready``. Setup stream 355 ps, drain port 445 ps, register port 1.8 ns and ``rst_n`` 445 ps of outside delay, against the mean clock arrival at the port registers.
+* ``drn_rsp_ready`` of each lane drives its lane's output-register clock gate, the buffer read pointer and count, and the output mux select, about 80 loads. It has 888 - 27 - 445 = 416 ps from the pin to those flops and the gate's enable, less the gate's earlier clock. The output register and its pointers are therefore placed beside the east pins, and the path is timed with the drain port's input delay like any other.
 
 Verification
 ------------
 
-The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic, each reset alone in mid-traffic with an access in the first cycle after it ends, and random seeds.
+The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic and an origin write while accepted triangles wait behind a full store, back-to-back one-window triangles after a store backlog, ``drn_rsp_ready`` changing every cycle on both lanes, each reset alone in mid-traffic with an access in the first cycle after it ends, and random seeds.
 
 The sign-off command runs the testbench on the RTL and on both netlists, and judges coverage, mutants, equivalence, crossings, timing, layout and the decks. The project's own checks cover what it does not measure, on the final netlist (``make final-checks``): a scan shift through every chain in ``shift`` mode, a four-state simulation from unknown state in which no control output is unknown after reset and a tile named right after reset returns an empty beat, the latency of a one-window triangle and the hold of every window-pipeline clock gate while its stall copy is high, the idle-to-full ratio of standard-cell power from the ``idle`` and ``workload`` runs with the extracted parasitics at the typical corner, and the SLVT share. The floorplan check holds the placed design to the outline, keep-outs, pin sides, macro orientation, routing layers and scan chains in CI.
 
-The workload run measures the sustained rate at the intake, because the drain returns at most one entry a cycle. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk, and then divides the entries of the triangles accepted over 512 cycles by 512. The drain runs at one entry a cycle throughout.
+The workload run measures the sustained rate at the intake with both lanes draining. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk. It then counts the entries of the triangles accepted over a window of at least 4,096 cycles that starts and ends with the same number of entries accepted but not yet returned, and divides by the window's length. Over such a window the block returns as many entries as it accepts, so queues that only fill can't raise the figure. On each lane the stand-in for the fine rasterizer names tiles that hold entries and takes every beat.
 
 Known weaknesses of the testbench, from its mutation runs and from reading the rate condition:
 
-* The queues gain at least one entry a cycle while the writer runs at two and the drain at one, so over a 512-cycle window some tiles' queues fill (42 of 198 names returned four entries in the workload). The rate condition "no tile's queue full" therefore holds only at the start of the window, and the run reports the rate rather than failing on it.
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. It survives in the mutation check as undecided, not as proved.
 * The register port's recovery count after a register reset (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding that bit at zero survives. By reasoning, not by a test: the core drops an abandoned acknowledge within about three ``clk`` cycles of the port's request falling, and the acknowledge's synchronizer then clears it within two ``reg_clk`` edges, so the shortened count of the mutant still starts no access on a stale acknowledge at the specified clocks. The full count keeps the port safe for a core clock slower than specified.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
