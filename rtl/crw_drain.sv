@@ -1,5 +1,7 @@
-// Drain port with tile claims at acceptance, back-to-back bank reads and ordered responses.
-module crw_drain (
+// One drain lane with tile claims at acceptance, back-to-back reads from its two banks and ordered responses.
+module crw_drain #(
+  parameter int LANE = 0                       // serves banks 2 LANE and 2 LANE + 1
+) (
   input  logic          clk,
   input  logic          scan_en,
   input  logic          reset,
@@ -24,9 +26,9 @@ module crw_drain (
   input  logic [2:0]    claim_count,
 
   // BANK READS
-  output logic [3:0]    read_valid,
+  output logic [1:0]    read_valid,            // the lane's two banks
   output logic [7:0]    read_address,          // {ty[3:1], tx[3:1], slot}
-  input  logic [255:0]  read_data              // four banks, from the second edge after read_valid
+  input  logic [127:0]  read_data              // the lane's two banks, from the second edge after read_valid
 );
 
   localparam int NAMES = 3;                    // accepted names with reads still to start
@@ -84,10 +86,12 @@ module crw_drain (
   logic [1:0]  queue_start [2];
   logic [2:0]  queue_entries [2];
   logic [2:0]  ahead;
+  logic        own_tile;
   logic [2:0]  claim_entries;
   logic [1:0]  claim_start;
 
   assign claim_tile = request_tile;
+  assign own_tile = (request_tile[4] ^ request_tile[1]) == 1'(LANE);
 
   always_comb begin
     ahead = '0;
@@ -101,14 +105,15 @@ module crw_drain (
     end
   end
 
-  assign claim_entries = claim_count - ahead;
+  // A tile of the other lane claims nothing and is answered like an empty tile.
+  assign claim_entries = own_tile ? claim_count - ahead : 3'd0;
   assign claim_start = claim_head + ahead[1:0];
 
   // READ CURSOR
   // The cursor starts one beat a cycle, a bank read or the single beat of an empty name.
   logic        beat_last;
   logic        beat_empty;
-  logic [1:0]  cursor_bank;
+  logic        cursor_bank;                    // bank 2 LANE or 2 LANE + 1
   logic        cursor_free;
   logic        queue_pop;
   logic        take_claim;
@@ -117,10 +122,10 @@ module crw_drain (
 
   assign beat_last = cursor_left <= 3'd1;
   assign beat_empty = cursor_left == 3'd0;
-  assign cursor_bank = {cursor_tile[4] ^ cursor_tile[1], cursor_tile[0] ^ cursor_tile[5]};
+  assign cursor_bank = cursor_tile[0] ^ cursor_tile[5];
 
-  for (genvar b = 0; b < 4; b++) begin : g_read
-    assign read_valid[b] = cursor_valid & ~beat_empty & (cursor_bank == 2'(b));
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    assign read_valid[b] = cursor_valid & ~beat_empty & (cursor_bank == 1'(b));
   end
 
   assign read_address = {cursor_tile[7:5], cursor_tile[3:1], cursor_slot};
@@ -197,12 +202,12 @@ module crw_drain (
   logic [7:0]  stage1_tile;
   logic        stage1_last;
   logic        stage1_empty;
-  logic [1:0]  stage1_bank;
+  logic        stage1_bank;
   logic        stage2_valid;
   logic [7:0]  stage2_tile;
   logic        stage2_last;
   logic        stage2_empty;
-  logic [1:0]  stage2_bank;
+  logic        stage2_bank;
   logic [73:0] landing;                        // {tile, last, empty, entry}
   logic        stage_clk;
 
@@ -357,10 +362,11 @@ module crw_drain (
     drn_req_ready <= ready_next;
   end
 
-  // Claims never exceed the tile's entries, and the buffer never overflows.
+  // Claims never exceed the tile's entries, reads stay in the lane's banks, and the buffer never overflows.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!accepted || ahead <= claim_count);
+      assert (!(|read_valid) || (cursor_tile[4] ^ cursor_tile[1]) == 1'(LANE));
       assert (!(queue_push && !queue_pop && queue_valid[1]));
       assert (!(buffer_push && !buffer_pop && buffer_count == (BUFFER_W+1)'(BUFFER_DEPTH)));
     end

@@ -16,8 +16,10 @@ module crw_intake (
   output logic          store_write,
   input  logic          store_write_ready,
   input  logic          store_empty,
+  input  logic          store_read_valid,      // the store's word goes to a context at this edge
   output logic          bypass_valid,
   input  logic          bypass_ready,
+  input  logic          context_free,          // with a read in flight, a context beyond the one it fills is free
 
   output logic          intake_busy
 );
@@ -172,8 +174,13 @@ module crw_intake (
 
   // HAND-OFF
   // The bypass goes straight to a context only when no stored triangle can be ahead of it.
+  // When only the read of the last stored triangle is in the way, the triangle holds for one cycle and then
+  // bypasses. Written instead, its own read would block the next write, and a stream would run at half rate.
+  logic  hold;
+
   assign bypass_valid = triangle_valid & store_empty & bypass_ready;
-  assign store_write = triangle_valid & ~bypass_valid & store_write_ready;
+  assign hold = triangle_valid & store_empty & store_read_valid & context_free;
+  assign store_write = triangle_valid & ~bypass_valid & ~hold & store_write_ready;
   assign triangle_leave = bypass_valid | store_write;
   assign triangle_ready = ~triangle_valid | triangle_leave;
   assign rebase_move = rebase_valid & triangle_ready;
@@ -209,6 +216,7 @@ module crw_intake (
     if (!reset) begin
       assert (!(accept && skid_valid));
       assert (!(skid_valid && !head_valid));
+      assert (!$past(hold) || $past(reset) || bypass_valid);
     end
   end
 

@@ -23,7 +23,8 @@ module crw_merge #(
   output logic [2*EVALUATORS-1:0]       merge_class,
   output logic [13:0]                   merge_seq,
   output logic [23:0]                   merge_zmin,
-  output logic [23:0]                   merge_zmax
+  output logic [23:0]                   merge_zmax,
+  output logic [15:0]                   next_push_count     // entries of each bank pushed in the next cycle, 4 bits a bank
 );
 
   localparam int BLOCK_W = (EVALUATORS == 32) ? 8 : 4;
@@ -60,6 +61,8 @@ module crw_merge #(
   logic [6*EVALUATORS-1:0]  list_address;
   logic [2*EVALUATORS-1:0]  list_class;
 
+  logic [3:0]               fresh_count [4];     // covered tiles of each list in this evaluation
+
   assign swap = (BLOCK_H == 2) & eval_tile_y0[1];
 
   // COMPACTION
@@ -80,6 +83,13 @@ module crw_merge #(
       assign address[6*c +: 6] = {tile_y, tile_x};
       assign tile_class[2*c +: 2] = eval_class[2*TILE +: 2];
       assign covered[c] = |eval_class[2*TILE +: 2];
+    end
+
+    always_comb begin
+      fresh_count[s] = '0;
+      for (int c = 0; c < LANES; c++) begin
+        fresh_count[s] = fresh_count[s] + 4'(covered[c]);
+      end
     end
 
     // Lane l takes the covered candidate that has exactly l covered candidates before it.
@@ -144,6 +154,23 @@ module crw_merge #(
     merge_seq <= eval_seq;
     merge_zmin <= eval_zmin;
     merge_zmax <= eval_zmax;
+  end
+
+  // NEXT PUSH
+  // During a stall the held lists are pushed next, otherwise the lists of the evaluation now at the input.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [3:0]  held_count;
+      held_count = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        held_count = held_count + 4'(merge_lane_valid[b*LANES + lane]);
+      end
+      if (stall_merge) begin
+        next_push_count[4*b +: 4] = merge_valid ? held_count : 4'd0;
+      end else begin
+        next_push_count[4*b +: 4] = eval_valid ? fresh_count[b ^ int'(swap)] : 4'd0;
+      end
+    end
   end
 
 endmodule

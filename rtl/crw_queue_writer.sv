@@ -12,15 +12,19 @@ module crw_queue_writer #(
   input  logic [6*EVALUATORS-1:0]       merge_address,
   input  logic [2*EVALUATORS-1:0]       merge_class,
   input  logic [13:0]                   merge_seq,
+  input  logic [15:0]                   next_push_count,    // 4 bits a bank
   input  logic [23:0]                   merge_zmin,
   input  logic [23:0]                   merge_zmax,
 
-  // DRAIN
-  input  logic [3:0]                    read_valid,         // one bank at most
-  input  logic [5:0]                    read_tile,          // {ty[3:1], tx[3:1]}
-  input  logic [7:0]                    claim_tile,         // {ty, tx}
-  output logic [1:0]                    claim_head,
-  output logic [2:0]                    claim_count,
+  // DRAIN LANES
+  input  logic [3:0]                    read_valid,         // lane l reads bank 2l or 2l + 1
+  input  logic [11:0]                   read_tile,          // {ty[3:1], tx[3:1]} a lane
+  // ty[0] of a lane's tile follows from the lane and tx[1].
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [15:0]                   claim_tile,         // {ty, tx} a lane
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]                    claim_head,
+  output logic [5:0]                    claim_count,
 
   // BANKS
   output logic [3:0]                    write_valid,
@@ -72,6 +76,7 @@ module crw_queue_writer #(
     logic [2:0]            candidate_count;
     logic [1:0]            candidate_head;
     logic [63:0]           candidate_select;
+    logic [5:0]            bank_read_tile;
     logic [63:0]           read_select;
     logic                  write_fire;
 
@@ -141,7 +146,7 @@ module crw_queue_writer #(
 
     // Buffer pointers
     assign after_push = occupancy + push_count;
-    assign cause[b] = after_push > 4'(DEPTH - LANES);
+    assign cause[b] = 5'(after_push) + 5'(next_push_count[4*b +: 4]) > 5'(DEPTH);
     assign occupied[b] = occupancy != 4'd0;
 
     always_ff @(posedge control_clk) begin
@@ -159,7 +164,8 @@ module crw_queue_writer #(
     // Tile pointers
     // The gate opens for a tile at the write candidate even when the tile is full, to keep the full test off the gate enable.
     assign candidate_select = 64'd1 << candidate_tile;
-    assign read_select = 64'd1 << read_tile;
+    assign bank_read_tile = read_tile[6*(b/2) +: 6];
+    assign read_select = 64'd1 << bank_read_tile;
 
     for (genvar t = 0; t < 64; t++) begin : g_tile
       logic        write_hit;
@@ -196,15 +202,15 @@ module crw_queue_writer #(
     always_ff @(posedge clk) begin
       if (!reset) begin
         assert (occupancy <= 4'(DEPTH));
-        assert (!read_valid[b] || bank_count[b][3*read_tile +: 3] != 3'd0);
+        assert (!read_valid[b] || bank_count[b][3*bank_read_tile +: 3] != 3'd0);
       end
     end
   end
 
   // STALL
   // Stall copies
-  // The stall is computed a cycle ahead from each buffer's occupancy after this cycle's push, with no credit for
-  // writes, so that a full push of the next evaluation always fits. Each region has its own kept copy.
+  // The stall is computed a cycle ahead from each buffer's occupancy after this cycle's push and the size of the
+  // next cycle's push, with no credit for writes, so a push never overflows. Each region has its own kept copy.
   (* keep *) always_ff @(posedge control_clk) stall_stepper <= ~reset & (|cause);
   (* keep *) always_ff @(posedge control_clk) stall_array[0] <= ~reset & (|cause);
   (* keep *) always_ff @(posedge control_clk) stall_array[1] <= ~reset & (|cause);
@@ -221,13 +227,17 @@ module crw_queue_writer #(
   end
 
   // CLAIM LOOKUP
-  logic [1:0]  claim_bank;
-  logic [5:0]  claim_local;
+  // Each lane looks only into its own two banks. A tile of the other lane gets the count of an unrelated tile,
+  // which the lane ignores.
+  for (genvar l = 0; l < 2; l++) begin : g_claim
+    logic [1:0]  bank;
+    logic [5:0]  local_tile;
 
-  assign claim_bank = {claim_tile[4] ^ claim_tile[1], claim_tile[0] ^ claim_tile[5]};
-  assign claim_local = {claim_tile[7:5], claim_tile[3:1]};
-  assign claim_count = bank_count[claim_bank][3*claim_local +: 3];
-  assign claim_head = bank_head[claim_bank][2*claim_local +: 2];
+    assign bank = {1'(l), claim_tile[8*l] ^ claim_tile[8*l+5]};
+    assign local_tile = {claim_tile[8*l+5 +: 3], claim_tile[8*l+1 +: 3]};
+    assign claim_count[3*l +: 3] = bank_count[bank][3*local_tile +: 3];
+    assign claim_head[2*l +: 2] = bank_head[bank][2*local_tile +: 2];
+  end
 
   assign back_busy = merge_valid | (|occupied);
 

@@ -13,7 +13,7 @@ module crw_reset (
   output logic  reset_array,
   output logic  reset_merge,
   output logic  reset_writer,
-  output logic  reset_drain,
+  output logic [1:0] reset_drain,            // one copy a lane
   output logic  reset_core_regs,
 
   // REGISTER DOMAIN
@@ -35,7 +35,8 @@ module crw_reset (
   (* keep *) always_ff @(posedge clk) reset_array <= reset_early;
   (* keep *) always_ff @(posedge clk) reset_merge <= reset_early;
   (* keep *) always_ff @(posedge clk) reset_writer <= reset_early;
-  (* keep *) always_ff @(posedge clk) reset_drain <= reset_early;
+  (* keep *) always_ff @(posedge clk) reset_drain[0] <= reset_early;
+  (* keep *) always_ff @(posedge clk) reset_drain[1] <= reset_early;
   (* keep *) always_ff @(posedge clk) reset_core_regs <= reset_early;
 
   // REGISTER PIN REGISTER

@@ -13,16 +13,16 @@ module uakari_crw #(
   output logic          tri_ready,
   input  logic [295:0]  tri_data,
 
-  // DRAIN PORT
-  input  logic          drn_req_valid,
-  output logic          drn_req_ready,
-  input  logic [7:0]    drn_req_tile,
-  output logic          drn_rsp_valid,
-  input  logic          drn_rsp_ready,
-  output logic [7:0]    drn_rsp_tile,
-  output logic [63:0]   drn_rsp_entry,
-  output logic          drn_rsp_last,
-  output logic          drn_rsp_empty,
+  // DRAIN PORT, TWO LANES
+  input  logic [1:0]    drn_req_valid,
+  output logic [1:0]    drn_req_ready,
+  input  logic [15:0]   drn_req_tile,          // lane l in bits 8l+7:8l
+  output logic [1:0]    drn_rsp_valid,
+  input  logic [1:0]    drn_rsp_ready,
+  output logic [15:0]   drn_rsp_tile,
+  output logic [127:0]  drn_rsp_entry,         // lane l in bits 64l+63:64l
+  output logic [1:0]    drn_rsp_last,
+  output logic [1:0]    drn_rsp_empty,
 
   // REGISTER PORT
   input  logic          reg_req,
@@ -48,7 +48,7 @@ module uakari_crw #(
   logic  reset_array;
   logic  reset_merge;
   logic  reset_writer;
-  logic  reset_drain;
+  logic [1:0] reset_drain;
   logic  reset_core_regs;
   logic  reg_reset;
 
@@ -96,8 +96,10 @@ module uakari_crw #(
     .store_write       (store_write),
     .store_write_ready (store_write_ready),
     .store_empty       (store_empty),
+    .store_read_valid  (store_read_valid),
     .bypass_valid      (bypass_valid),
     .bypass_ready      (bypass_ready),
+    .context_free      (context_free),
     .intake_busy       (intake_busy)
   );
 
@@ -212,11 +214,12 @@ module uakari_crw #(
   logic [13:0]              merge_seq;
   logic [23:0]              merge_zmin;
   logic [23:0]              merge_zmax;
-  logic [3:0]               read_valid;
-  logic [7:0]               read_address;
-  logic [7:0]               claim_tile;
-  logic [1:0]               claim_head;
-  logic [2:0]               claim_count;
+  logic [15:0]              next_push_count;
+  logic [3:0]               read_valid;         // banks 2l and 2l + 1 from lane l
+  logic [15:0]              read_address;       // one address a lane
+  logic [15:0]              claim_tile;
+  logic [3:0]               claim_head;
+  logic [5:0]               claim_count;
   logic [3:0]               write_valid;
   logic [31:0]              write_address;
   logic [255:0]             write_data;
@@ -243,7 +246,8 @@ module uakari_crw #(
     .merge_class      (merge_class),
     .merge_seq        (merge_seq),
     .merge_zmin       (merge_zmin),
-    .merge_zmax       (merge_zmax)
+    .merge_zmax       (merge_zmax),
+    .next_push_count  (next_push_count)
   );
 
   crw_queue_writer #(
@@ -257,10 +261,11 @@ module uakari_crw #(
     .merge_address    (merge_address),
     .merge_class      (merge_class),
     .merge_seq        (merge_seq),
+    .next_push_count  (next_push_count),
     .merge_zmin       (merge_zmin),
     .merge_zmax       (merge_zmax),
     .read_valid       (read_valid),
-    .read_tile        (read_address[7:2]),
+    .read_tile        ({read_address[15:10], read_address[7:2]}),
     .claim_tile       (claim_tile),
     .claim_head       (claim_head),
     .claim_count      (claim_count),
@@ -282,7 +287,7 @@ module uakari_crw #(
     .scan_en       (scan_en),
     .reset         (reset_writer),
     .read_valid    (read_valid[0]),
-    .read_address  (read_address),
+    .read_address  (read_address[7:0]),
     .read_data     (read_data[63:0]),
     .write_valid   (write_valid[0]),
     .write_address (write_address[7:0]),
@@ -294,7 +299,7 @@ module uakari_crw #(
     .scan_en       (scan_en),
     .reset         (reset_writer),
     .read_valid    (read_valid[1]),
-    .read_address  (read_address),
+    .read_address  (read_address[7:0]),
     .read_data     (read_data[127:64]),
     .write_valid   (write_valid[1]),
     .write_address (write_address[15:8]),
@@ -306,7 +311,7 @@ module uakari_crw #(
     .scan_en       (scan_en),
     .reset         (reset_writer),
     .read_valid    (read_valid[2]),
-    .read_address  (read_address),
+    .read_address  (read_address[15:8]),
     .read_data     (read_data[191:128]),
     .write_valid   (write_valid[2]),
     .write_address (write_address[23:16]),
@@ -318,34 +323,61 @@ module uakari_crw #(
     .scan_en       (scan_en),
     .reset         (reset_writer),
     .read_valid    (read_valid[3]),
-    .read_address  (read_address),
+    .read_address  (read_address[15:8]),
     .read_data     (read_data[255:192]),
     .write_valid   (write_valid[3]),
     .write_address (write_address[31:24]),
     .write_data    (write_data[255:192])
   );
 
-  // DRAIN
-  crw_drain u_drain (
+  // DRAIN LANES
+  // Lane l owns banks 2l and 2l + 1, so the lanes share no bank and no tile.
+  crw_drain #(
+    .LANE (0)
+  ) u_drain0 (
     .clk           (clk),
     .scan_en       (scan_en),
-    .reset         (reset_drain),
+    .reset         (reset_drain[0]),
     .reset_early   (reset_early),
-    .drn_req_valid (drn_req_valid),
-    .drn_req_ready (drn_req_ready),
-    .drn_req_tile  (drn_req_tile),
-    .drn_rsp_valid (drn_rsp_valid),
-    .drn_rsp_ready (drn_rsp_ready),
-    .drn_rsp_tile  (drn_rsp_tile),
-    .drn_rsp_entry (drn_rsp_entry),
-    .drn_rsp_last  (drn_rsp_last),
-    .drn_rsp_empty (drn_rsp_empty),
-    .claim_tile    (claim_tile),
-    .claim_head    (claim_head),
-    .claim_count   (claim_count),
-    .read_valid    (read_valid),
-    .read_address  (read_address),
-    .read_data     (read_data)
+    .drn_req_valid (drn_req_valid[0]),
+    .drn_req_ready (drn_req_ready[0]),
+    .drn_req_tile  (drn_req_tile[7:0]),
+    .drn_rsp_valid (drn_rsp_valid[0]),
+    .drn_rsp_ready (drn_rsp_ready[0]),
+    .drn_rsp_tile  (drn_rsp_tile[7:0]),
+    .drn_rsp_entry (drn_rsp_entry[63:0]),
+    .drn_rsp_last  (drn_rsp_last[0]),
+    .drn_rsp_empty (drn_rsp_empty[0]),
+    .claim_tile    (claim_tile[7:0]),
+    .claim_head    (claim_head[1:0]),
+    .claim_count   (claim_count[2:0]),
+    .read_valid    (read_valid[1:0]),
+    .read_address  (read_address[7:0]),
+    .read_data     (read_data[127:0])
+  );
+
+  crw_drain #(
+    .LANE (1)
+  ) u_drain1 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .reset         (reset_drain[1]),
+    .reset_early   (reset_early),
+    .drn_req_valid (drn_req_valid[1]),
+    .drn_req_ready (drn_req_ready[1]),
+    .drn_req_tile  (drn_req_tile[15:8]),
+    .drn_rsp_valid (drn_rsp_valid[1]),
+    .drn_rsp_ready (drn_rsp_ready[1]),
+    .drn_rsp_tile  (drn_rsp_tile[15:8]),
+    .drn_rsp_entry (drn_rsp_entry[127:64]),
+    .drn_rsp_last  (drn_rsp_last[1]),
+    .drn_rsp_empty (drn_rsp_empty[1]),
+    .claim_tile    (claim_tile[15:8]),
+    .claim_head    (claim_head[3:2]),
+    .claim_count   (claim_count[5:3]),
+    .read_valid    (read_valid[3:2]),
+    .read_address  (read_address[15:8]),
+    .read_data     (read_data[255:128])
   );
 
   // REGISTERS
