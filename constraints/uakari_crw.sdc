@@ -68,7 +68,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # Every load is set before the clock arrival is measured.
 set_load $load(setup) [get_ports tri_ready]
-set_load $load(drain) [get_ports {drn_req_ready drn_rsp_valid drn_rsp_tile[*] drn_rsp_entry[*] drn_rsp_last drn_rsp_empty}]
+set_load $load(drain) [get_ports {drn_req_ready[*] drn_rsp_valid[*] drn_rsp_tile[*] drn_rsp_entry[*] drn_rsp_last[*] drn_rsp_empty[*]}]
 set_load $load(register) [get_ports {reg_ack reg_rdata[*]}]
 set_load $load(other) [get_ports {scan_out[*]}]
 
@@ -95,9 +95,11 @@ port_budget $core_clock $budget(other) [get_ports rst_n] {}
 port_budget $core_clock $budget(setup) [get_ports {tri_valid tri_data[*]}] [get_ports tri_ready]
 
 # DRAIN PORT
+# drn_rsp_ready of each lane goes to the lane's output-register gate and buffer pointers, not into a flop,
+# and keeps the port's budget, which leaves it 416 ps inside the block.
 port_budget $core_clock $budget(drain) \
-    [get_ports {drn_req_valid drn_req_tile[*] drn_rsp_ready}] \
-    [get_ports {drn_req_ready drn_rsp_valid drn_rsp_tile[*] drn_rsp_entry[*] drn_rsp_last drn_rsp_empty}]
+    [get_ports {drn_req_valid[*] drn_req_tile[*] drn_rsp_ready[*]}] \
+    [get_ports {drn_req_ready[*] drn_rsp_valid[*] drn_rsp_tile[*] drn_rsp_entry[*] drn_rsp_last[*] drn_rsp_empty[*]}]
 
 # REGISTER PORT
 port_budget $register_clock $budget(register) \
