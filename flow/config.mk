@@ -27,7 +27,8 @@ export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_TOLERANCE = 1
 # The outline was fixed at RTL freeze from the measured area: 470 rows give a
-# die of 193.59 x 129.06 um (1.5:1) at 53.8% utilization.
+# die of 193.59 x 129.06 um (1.5:1) at 53.8% utilization. The second drain
+# lane, added after the freeze, fills the same outline to 56.0%.
 export FLOORPLAN_CORE_ROWS = 470
 include $(FLOORPLAN_VALUES)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -38,6 +39,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export SRAM_CHANNEL = 48
 export SRAM_HOLD_ROOM = 10
+export SRAM_ESCAPE_ROOM = 7
+export STORE_DEPTH_GAP = 12
 
 # TAPS AND POWER
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

@@ -8,6 +8,7 @@ set ::site_width [$site getWidth]
 set ::row_height [$site getHeight]
 set dbu [$::block getDbUnitsPerMicron]
 set ::hold_room [expr {round($::env(SRAM_HOLD_ROOM) * $dbu)}]
+set ::escape_room [expr {round($::env(SRAM_ESCAPE_ROOM) * $dbu)}]
 set ::halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set ::halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 set channel [expr {round($::env(SRAM_CHANNEL) * $dbu)}]
@@ -86,11 +87,17 @@ proc place_sram {inst x y orient} {
   set pin_count 0
   set input_low [$box yMax]
   set input_high [$box yMin]
+  set output_low [$box yMax]
+  set output_high [$box yMin]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin_box [$iterm getBBox]
     incr pin_sum [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     incr pin_count
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output_low [expr {min($output_low, [$pin_box yMin])}]
+      set output_high [expr {max($output_high, [$pin_box yMax])}]
+    }
     if {[$iterm getIoType] eq "INPUT"} {
       set input_low [expr {min($input_low, [$pin_box yMin])}]
       set input_high [expr {max($input_high, [$pin_box yMax])}]
@@ -103,6 +110,20 @@ proc place_sram {inst x y orient} {
     set room_x1 [expr {max([$box xMin] - $::hold_room, [$core xMin])}]
     set room_x2 [$box xMin]
   }
+  # ESCAPE ROOM
+  # A narrow keep-out in front of the data outputs. The 64x256 has 256 outputs
+  # in 12 um of face, which fill every M4 track there, so their wires need a
+  # few microns free of cell pins before they can turn.
+  if {$output_high > $output_low && $::escape_room > 0} {
+    if {$room_x1 == [$box xMax]} {
+      set escape_x1 [$box xMax]
+      set escape_x2 [expr {min([$box xMax] + $::escape_room, [$core xMax])}]
+    } else {
+      set escape_x1 [expr {max([$box xMin] - $::escape_room, [$core xMin])}]
+      set escape_x2 [$box xMin]
+    }
+    odb::dbBlockage_create $::block $escape_x1 [expr {max($output_low - $::row_height, [$box yMin])}] $escape_x2 [expr {min($output_high + $::row_height, [$box yMax])}] $inst
+  }
   set room_y1 [expr {max($input_low - $::row_height, [$box yMin])}]
   set room_y2 [expr {min($input_high + $::row_height, [$box yMax])}]
   odb::dbBlockage_create $::block $room_x1 $room_y1 $room_x2 $room_y2 $inst
@@ -110,11 +131,13 @@ proc place_sram {inst x y orient} {
 
 # STORE
 # The edge word macro sits in the north-west corner with the two depth word
-# macros stacked under it, all mirrored so that their pins face east.
+# macros stacked below it, all mirrored so that their pins face east.
 set edge [find_sram fakeram7_64x256 *]
 place_sram $edge [$core xMin] [expr {[$core yMax] - [[$edge getMaster] getHeight]}] MY
 
-set below [[$edge getBBox] yMin]
+# The gap under the edge word macro takes the cells that its read outputs feed,
+# which otherwise crowd the corner below its pin face.
+set below [expr {[[$edge getBBox] yMin] - round($::env(STORE_DEPTH_GAP) * $dbu)}]
 foreach pattern {*zmin* *zmax*} {
   set depth [find_sram fakeram7_64x28 $pattern]
   place_sram $depth [$core xMin] [expr {$below - [[$depth getMaster] getHeight]}] MY

@@ -105,7 +105,12 @@ def check_utilization(design, settings, floorplan, macros, netlist, failures):
     utilization = 100 * (cell_area + block_area) / (width * height)
     print(f"floorplan utilization {utilization:.2f}% (cells {cell_area:.1f} um2, macros {block_area:.1f} um2, "
           f"core {width:.3f} x {height:.3f} um)")
-    if abs(utilization - target) > tolerance:
+    # A frozen outline keeps its rows whatever the cells grow to, and only an open one is sized to the target.
+    if "FLOORPLAN_CORE_ROWS" in settings:
+        rows = int(settings["FLOORPLAN_CORE_ROWS"])
+        if abs(height - rows * ROW_HEIGHT) > 0.001:
+            failures.append(f"core height {height:.3f} um is not the {rows} frozen rows")
+    elif abs(utilization - target) > tolerance:
         failures.append(f"floorplan utilization {utilization:.2f}% is not within {tolerance} of {target}%")
 
     aspect = float(settings["FLOORPLAN_ASPECT"])
@@ -163,6 +168,8 @@ def find_macros(design, master, pattern):
 def check_macros(design, settings, floorplan, macros, failures):
     core = tuple(map(float, floorplan["CORE_AREA"].split()))
     room = float(settings["SRAM_HOLD_ROOM"])
+    escape = float(settings["SRAM_ESCAPE_ROOM"])
+    gap = float(settings["STORE_DEPTH_GAP"])
     channel = float(settings["SRAM_CHANNEL"])
     site, row = SITE_WIDTH, ROW_HEIGHT
 
@@ -190,8 +197,10 @@ def check_macros(design, settings, floorplan, macros, failures):
             failures.append(f"{names[0]} is {component[3]}, not {orient}")
         if pin_face(component, macros) != face:
             failures.append(f"{names[0]} has its pins facing {pin_face(component, macros)}, not {face}")
-        check_hold_room(design, names[0], placed[pattern or master], pin_face(component, macros),
-                        input_span(component, macros), core, room, failures)
+        check_room(design, names[0], placed[pattern or master], pin_face(component, macros),
+                   pin_span(component, macros, "INPUT"), core, room, "input", failures)
+        check_room(design, names[0], placed[pattern or master], pin_face(component, macros),
+                   pin_span(component, macros, "OUTPUT"), core, escape, "output", failures)
     if len(placed) != len(wanted):
         return
 
@@ -199,7 +208,8 @@ def check_macros(design, settings, floorplan, macros, failures):
     rules = [
         ("store edge flush west", near(core[0], edge[0], site)),
         ("store edge flush north", near(edge[3], core[3], row)),
-        ("zmin under the store edge, flush west", near(core[0], zmin[0], site) and near(zmin[3], edge[1], row)),
+        (f"zmin {gap} um under the store edge, flush west",
+         near(core[0], zmin[0], site) and near(zmin[3], edge[1] - gap, row)),
         ("zmax under zmin, flush west", near(core[0], zmax[0], site) and near(zmax[3], zmin[1], row)),
         ("outer column flush east", near(placed["bank2"][2], core[2], site) and near(placed["bank3"][2], core[2], site)),
         ("south banks flush south", near(core[1], placed["bank0"][1], row) and near(core[1], placed["bank2"][1], row)),
@@ -212,21 +222,21 @@ def check_macros(design, settings, floorplan, macros, failures):
             failures.append(f"macro placement: {rule} does not hold")
 
 
-def input_span(component, macros):
-    """Lowest and highest edge of the placed macro's input pins."""
+def pin_span(component, macros, direction):
+    """Lowest and highest edge of the placed macro's pins of one direction."""
     master, _, y, orient = component
     lef = macros[master]
-    edges = [edge for pin, rects in lef.pins.items() if lef.directions.get(pin) == "INPUT"
+    edges = [edge for pin, rects in lef.pins.items() if lef.directions.get(pin) == direction
              for rect in rects for edge in (rect[2], rect[4])]
     if not edges:
-        raise CheckError(f"{master} has no input pins in its LEF")
+        raise CheckError(f"{master} has no {direction.lower()} pins in its LEF")
     low, high = min(edges), max(edges)
     if orient in ("S", "FS"):
         low, high = lef.height - high, lef.height - low
     return y + low, y + high
 
 
-def check_hold_room(design, name, box, face, span, core, room, failures):
+def check_room(design, name, box, face, span, core, room, pins, failures):
     x1, y1, x2, y2 = box
     low, high = span
     edge = x2 if face == "east" else x1
@@ -235,7 +245,7 @@ def check_hold_room(design, name, box, face, span, core, room, failures):
         touches = abs((bx1 if face == "east" else bx2) - edge) < 0.001
         if kind == "soft" and touches and by1 <= low + 0.001 and by2 >= high - 0.001 and bx2 - bx1 >= depth - 0.001:
             return
-    failures.append(f"{name} has no {room} um soft keep-out in front of the input pins on its {face} pin face")
+    failures.append(f"{name} has no {room} um soft keep-out in front of the {pins} pins on its {face} pin face")
 
 
 def driver(design, nets_by_pin, macros, instance, pin):
