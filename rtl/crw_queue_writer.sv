@@ -40,8 +40,8 @@ module crw_queue_writer #(
 );
 
   localparam int LANES = EVALUATORS / 4;
-  localparam int DEPTH = (EVALUATORS == 32) ? 12 : 8;
-  localparam int POINTER_W = (DEPTH > 8) ? 4 : 3;
+  localparam int DEPTH = (EVALUATORS == 32) ? 16 : 8;
+  localparam int POINTER_W = $clog2(DEPTH);
 
   logic        push;
   logic [3:0]  cause;
@@ -66,8 +66,8 @@ module crw_queue_writer #(
     logic [3:0]            push_count;
     logic [POINTER_W-1:0]  write_pointer;
     logic [POINTER_W-1:0]  read_pointer;
-    logic [3:0]            occupancy;
-    logic [3:0]            after_push;
+    logic [4:0]            occupancy;
+    logic [4:0]            after_push;
     logic [69:0]           lane_entry [LANES];  // {tile, zmax, zmin, class, seq}
     logic [69:0]           slot_entry [DEPTH];
     logic [69:0]           candidate;
@@ -132,8 +132,8 @@ module crw_queue_writer #(
 
     // Write candidate
     // With the buffer empty, lane 0 of the push is written in the cycle it arrives.
-    assign candidate_valid = (occupancy == 4'd0) ? push & lanes[0] : 1'b1;
-    assign candidate = (occupancy == 4'd0) ? lane_entry[0] : slot_entry[read_pointer];
+    assign candidate_valid = (occupancy == 5'd0) ? push & lanes[0] : 1'b1;
+    assign candidate = (occupancy == 5'd0) ? lane_entry[0] : slot_entry[read_pointer];
     assign candidate_tile = candidate[69:64];
     assign candidate_count = bank_count[b][3*candidate_tile +: 3];
     assign candidate_head = bank_head[b][2*candidate_tile +: 2];
@@ -145,9 +145,9 @@ module crw_queue_writer #(
     assign write_data[64*b +: 64] = candidate[63:0];
 
     // Buffer pointers
-    assign after_push = occupancy + push_count;
-    assign cause[b] = 5'(after_push) + 5'(next_push_count[4*b +: 4]) > 5'(DEPTH);
-    assign occupied[b] = occupancy != 4'd0;
+    assign after_push = occupancy + 5'(push_count);
+    assign cause[b] = 6'(after_push) + 6'(next_push_count[4*b +: 4]) > 6'(DEPTH);
+    assign occupied[b] = occupancy != 5'd0;
 
     always_ff @(posedge control_clk) begin
       if (reset) begin
@@ -157,7 +157,7 @@ module crw_queue_writer #(
       end else begin
         write_pointer <= POINTER_W'((int'(write_pointer) + int'(push_count)) % DEPTH);
         read_pointer <= POINTER_W'((int'(read_pointer) + int'(write_fire)) % DEPTH);
-        occupancy <= after_push - 4'(write_fire);
+        occupancy <= after_push - 5'(write_fire);
       end
     end
 
@@ -201,7 +201,7 @@ module crw_queue_writer #(
     // A read only takes an occupied slot, and a count never passes four.
     always_ff @(posedge clk) begin
       if (!reset) begin
-        assert (occupancy <= 4'(DEPTH));
+        assert (occupancy <= 5'(DEPTH));
         assert (!read_valid[b] || bank_count[b][3*bank_read_tile +: 3] != 3'd0);
       end
     end
