@@ -77,3 +77,18 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Medium
      - The interface note requires ``rst_n`` to stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles at power-up, and the integration notes repeat it. The RTL is unchanged, because each reset alone after power-up is already safe.
      - Four-state reset check on the final netlist (``make xprop``), and the testbench's power-up order in every run.
+   * - R14
+     - The drain returned at most one entry a cycle while the walk wrote two, so the queues gained an entry a cycle, filled within about a thousand cycles and held the rate at one. The 512-cycle measurement saw only the filling and reported 2.3.
+     - High
+     - Two drain lanes, lane l serving banks 2l and 2l + 1, so that the lanes never share a bank or a tile. The walk's stall counts the real size of the next push, since with half of every bank's cycles taken by reads the worst-case count stalled the walk in 47% of the cycles. The rate is measured over at least 4,096 cycles that start and end with the same number of entries outstanding.
+     - Bench workload run (0.998 entries a cycle with one lane), drain run with both lanes at once and names given to the wrong lane.
+   * - R15
+     - After a backlog in the store, back-to-back one-block triangles alternated between a store write and a store read, because the read of the last stored triangle kept the next one from the bypass. The intake then took one triangle every two cycles for as long as they kept coming.
+     - Medium
+     - A triangle that only a read in flight keeps from the bypass waits one cycle at the hand-off and then takes the bypass, if a context beyond the reserved one is free.
+     - Bench backlog run (0.500 triangles a cycle before the fix, 1.000 after).
+   * - R16
+     - ``drn_rsp_ready`` cannot go through a pin flop, because the output register must hold or advance at the edge that samples it. The plan's budget put every input straight into a flop and gave this path no time.
+     - Low
+     - The RTL already used ``drn_rsp_ready`` at the output register's gate and pointers. The plan now exempts it from the pin-flop rule and budgets 416 ps for it, timed with the drain port's input delay.
+     - Bench ready_toggle run, and sign-off timing of the paths from ``drn_rsp_ready``.

@@ -32,7 +32,7 @@ Figures that rest on the SRAMs are estimates, because the kit's SRAM views are a
 Placement and pins
 ------------------
 
-The macro is a rectangle of 1.5:1. The setup stream (``tri_``) enters on the west edge, the drain port (``drn_``) leaves on the east edge, and the register port, both clocks, ``rst_n`` and the scan ports are on the south edge. Signal pins are on M4 and M5. The setup unit should abut the west edge and the fine rasterizer sits across the raster engine, as the port budgets below assume. Rotating the macro by 90 degrees would put its SRAMs' M4 pins across the tracks, so only mirrored placements are allowed.
+The macro is a rectangle of 1.5:1. The setup stream (``tri_``) enters on the west edge, the drain port (``drn_``, two lanes of 86 pins each) leaves on the east edge, and the register port, both clocks, ``rst_n`` and the scan ports are on the south edge. Signal pins are on M4 and M5. The setup unit should abut the west edge and the fine rasterizer sits across the raster engine, as the port budgets below assume. Rotating the macro by 90 degrees would put its SRAMs' M4 pins across the tracks, so only mirrored placements are allowed.
 
 Power
 -----
@@ -82,7 +82,7 @@ Clocks and timing
      - 2.0 ns in ``shift``
      -
 
-Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``, which also drives the clock gate of the drain's output register. The Liberty models count the clock's insertion inside the macro (248 ps at SS, 182 ps at TT and 145 ps at FF for ``clk``), so the top's tree should balance against the models' clock pin latency rather than against zero. The models already carry the 5% derates of the block's constraints, so the top should not derate the macro's arcs again. They leave out the bounds on the crossings between ``clk`` and ``reg_clk``, which lie inside the macro.
+Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``. Each of its two bits drives its lane's output-register clock gate and buffer pointers, with 416 ps inside the macro after the 445 ps budget. The Liberty models count the clock's insertion inside the macro (248 ps at SS, 182 ps at TT and 145 ps at FF for ``clk``), so the top's tree should balance against the models' clock pin latency rather than against zero. The models already carry the 5% derates of the block's constraints, so the top should not derate the macro's arcs again. They leave out the bounds on the crossings between ``clk`` and ``reg_clk``, which lie inside the macro.
 
 Resets and scan
 ---------------

@@ -230,7 +230,7 @@ A name claims the entries that its tile's queue holds at the edge that accepts i
 
 A claimed entry still occupies its queue slot until the drain has read it from the queue into its response buffer, which happens within a few cycles of the claim. A tile whose queue holds four entries takes no more, and its next entry waits in the block. A waiting entry can fill the block's buffers and stall the walk of later triangles, and ``tri_ready`` then falls once the triangle store is full. The fine rasterizer must therefore drain every tile that it expects to fill. A tile named twice in a row returns each entry once, the second name returning only the entries that arrived after the first was accepted.
 
-The sustained rate is at least two entries a cycle with both lanes draining. It is the number of entries of the triangles accepted in a window of at least 4,096 cycles, divided by the window's length, where the window starts after the pipeline has filled and starts and ends with the same number of entries accepted but not yet returned. During the window both lanes take every beat and are offered names of tiles that hold entries, and the covered tiles are spread over the 16x16 region.
+The sustained rate is at least two entries a cycle with both lanes draining. It is the number of entries of the triangles accepted in a window of at least 4,096 cycles, divided by the window's length, where the window starts after the pipeline has filled and starts and ends with the same number of entries accepted but not yet returned. During the window both lanes take every beat and are offered names of tiles that hold entries, and the covered tiles are spread evenly over the four banks: each bank takes a quarter of the entries of every run of a few consecutive triangles. Every entry costs its bank one write and one read in cycles of its own, so a bank that takes a share s of the entries bounds the rate at 1/(2s), and a spread that is only even over the whole region gives less than two.
 
 A triangle whose box lies in one aligned block of 8x4 tiles (tx from 8i to 8i + 7 and ty from 4j to 4j + 3) takes one cycle of the walker. While the walk is not stalled and a context is free, the block accepts such triangles back to back at one a cycle, and it returns to that rate within a few cycles after a backlog in the triangle store has drained.
 

@@ -159,9 +159,9 @@ A register access takes about eight ``reg_clk`` cycles from ``reg_req`` to the f
 Stall
 -----
 
-The stall is one registered signal, computed a cycle ahead in the queue writer. For each bank it takes the buffer's occupancy after this cycle's push, with no credit for pops, and adds the worst-case push of the next evaluation, ``EVALUATORS``/4 entries. The stall is raised when that sum exceeds the buffer depth in any bank. Because nothing is pushed in a stalled cycle, a buffer never overflows.
+The stall is one registered signal, computed a cycle ahead in the queue writer. For each bank it takes the buffer's occupancy after this cycle's push, with no credit for pops, and adds the size of the next cycle's push. The merge knows that size a cycle ahead: during a stall it is its held lists, and otherwise the covered tiles of the evaluation in the array's result register, counted per bank. The stall is raised when the sum exceeds the buffer depth in any bank. Because nothing is pushed in a stalled cycle, a buffer never overflows.
 
-The buffers are 8 entries deep (12 with 32 evaluators). A window puts exactly four tiles in each bank, so one evaluation can push four entries into one bank, and the depth leaves one evaluation's worth of room for a drain burst on one bank before an ordinary stream stalls.
+The buffers are 8 entries deep (16 with 32 evaluators). A window puts exactly four tiles in each bank, so one evaluation can push four entries into one bank (eight with 32 evaluators). With both drain lanes at full rate the reads take half of every bank's cycles, in runs of up to four on one bank, and a bank whose buffer runs dry while the walk is stalled for another bank loses its cycle for good. An earlier version added the worst-case push instead of the real one and had 12 entries, which left four of them for the stream. The walk then stalled in 47% of the cycles of the workload run and the rate was 1.86 entries a cycle. Counting the real push raised it to 1.997, and 16 entries to 2.000, with the bank-balanced workload (``runs/rate_e32.rst``).
 
 When the stall is high, every window-pipeline stage holds, from the stepper's walk state through the broadcast, repeater and evaluator registers to the merge output, and the merge pushes nothing. It acts through the clock-gate enables of those stages, so it reaches a few tens of clock gates rather than thousands of flop enables. The stall flop is replicated for the stepper, for each quadrant of the array and for the merge, and synthesis keeps the copies. The intake and the store keep accepting during a stall, context loads from the store go on, and the bank writes keep draining the buffers. The stall counters count, for each bank, the cycles held because of that bank.
 
@@ -216,7 +216,7 @@ The outline is a rectangle of 1.5:1, width to height, at 54% utilization. With a
    * - store zmin, zmax
      - ``fakeram7_64x28``
      - 14.63 x 6.00
-     - Below the 64x256, flush west, mirrored, pins east
+     - 12 um below the 64x256, flush west, mirrored, pins east
    * - queue banks 0 to 3
      - ``fakeram_256x64``
      - 16.72 x 42.00
@@ -224,7 +224,7 @@ The outline is a rectangle of 1.5:1, width to height, at 54% utilization. With a
 
 Data flows west to east: pins, intake, store face, stepper, evaluator array, merge, bank court and drain pins. The two bank columns face each other across a channel of about 48 um that holds the writer, the pointers and the drain (about 2,300 um2 of cells). Each column has a bank flush north and one flush south, and the 45 um gap between them admits the merge data (inner column) and the drain pins (outer column). Every macro's pins are on one vertical edge on M4, and rotation by 90 degrees is not used.
 
-The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of the input pins of each SRAM for hold buffers. The room covers only the span of the input pins. The store's 256 read outputs sit together at the bottom of its face, and a room over the whole face pushed the cells that read and write the store into the corner below it, where global routing overflowed.
+The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of the input pins of each SRAM for hold buffers. The room covers only the span of the input pins. The store's 256 read outputs sit together in the lowest 12 um of its face, where their escape wires fill every M4 track. Each wire must turn onto M3 or M5 before it reaches a cell, and with the router's 25% reserve those layers give about 36 tracks per micron, so 256 wires need about 7 um. An escape room of 7 um is therefore kept free of cells in front of the output pins of every SRAM. A room over the whole face pushed the cells that read and write the store into the corner below it, where global routing overflowed. The depth word macros stand 12 um below the edge word macro, so that the cells fed by its read outputs have rows right under its face.
 
 ``tri_`` pins are on the west edge, ``drn_`` pins on the east edge, and the register port, both clocks, ``rst_n`` and ``scan_`` pins on the south edge.
 
@@ -246,7 +246,7 @@ Timing budgets
 Verification
 ------------
 
-The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic and an origin write while accepted triangles wait behind a full store, back-to-back one-window triangles after a store backlog, ``drn_rsp_ready`` changing every cycle on both lanes, each reset alone in mid-traffic with an access in the first cycle after it ends, and random seeds.
+The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic and an origin write while accepted triangles wait behind a full store, back-to-back one-window triangles after a store backlog, ``drn_rsp_ready`` changing every cycle on both lanes, each reset alone in mid-traffic with an access in the first cycle after it ends, and a random run. The sign-off command takes at most twelve runs, so the two resets share one run and the random stimulus is one run of 21 blocks.
 
 The sign-off command runs the testbench on the RTL and on both netlists, and judges coverage, mutants, equivalence, crossings, timing, layout and the decks. The project's own checks cover what it does not measure, on the final netlist (``make final-checks``): a scan shift through every chain in ``shift`` mode, a four-state simulation from unknown state in which no control output is unknown after reset and a tile named right after reset returns an empty beat, the latency of a one-window triangle and the hold of every window-pipeline clock gate while its stall copy is high, the idle-to-full ratio of standard-cell power from the ``idle`` and ``workload`` runs with the extracted parasitics at the typical corner, and the SLVT share. The floorplan check holds the placed design to the outline, keep-outs, pin sides, macro orientation, routing layers and scan chains in CI.
 
@@ -254,6 +254,8 @@ The workload run measures the sustained rate at the intake with both lanes drain
 
 Known weaknesses of the testbench, from its mutation runs and from reading the rate condition:
 
+* Every run starts ``reg_clk`` 1.27 ns after ``clk``. The three random runs that the twelve-run limit merged into one had covered three phases of the register clock against the core clock.
+* The sustained rate sits at its ceiling with no margin. The workload case gives 2.000 entries a cycle, but the same generator with two other seeds gave 2.000 and 1.9993 (three cycles without a beat on one lane in 4,097), and tiles spread over the region but not over the banks gave 1.948 (``runs/rate_e32.rst``).
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. It survives in the mutation check as undecided, not as proved.
 * The register port's recovery count after a register reset (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding that bit at zero survives. By reasoning, not by a test: the core drops an abandoned acknowledge within about three ``clk`` cycles of the port's request falling, and the acknowledge's synchronizer then clears it within two ``reg_clk`` edges, so the shortened count of the mutant still starts no access on a stale acknowledge at the specified clocks. The full count keeps the port safe for a core clock slower than specified.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.

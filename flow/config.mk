@@ -28,7 +28,8 @@ export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_TOLERANCE = 1
 # The outline was fixed at RTL freeze from the measured area: 470 rows give a
 # die of 193.59 x 129.06 um (1.5:1) at 53.8% utilization. The second drain
-# lane, added after the freeze, fills the same outline to 56.0%.
+# lane and the deeper write buffers, added after the freeze, fill the same
+# outline to 58.1%.
 export FLOORPLAN_CORE_ROWS = 470
 include $(FLOORPLAN_VALUES)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
