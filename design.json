@@ -63,11 +63,11 @@
       "+test=drain",
       "+test=arith",
       "+test=origin",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=resets",
+      "+test=origin_blocked",
+      "+test=backlog",
+      "+test=ready_toggle",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,6 +105,17 @@ def classify(tri, origin):
     return covered
 
 
+def bank(tile):
+    """Queue bank {ty[0] ^ tx[1], tx[0] ^ ty[1]} of tile name {ty, tx}."""
+    tx, ty = tile & 15, tile >> 4
+    return ((ty ^ tx >> 1) & 1) << 1 | ((tx ^ ty >> 1) & 1)
+
+
+def lane(tile):
+    """Drain lane ty[0] ^ tx[1] that serves the tile, the one of banks 2l and 2l + 1."""
+    return bank(tile) >> 1
+
+
 def entry(seq, kind, zmin, zmax):
     return seq | kind << 14 | zmin << 16 | zmax << 40
 
@@ -146,7 +157,10 @@ class Walker:
         """Count triangles that take sequence numbers and write nothing."""
         self.seq = (self.seq + count) % (1 << SEQ_BITS)
 
-    def drain(self, tile, limit=QUEUE_DEPTH):
+    def drain(self, tile, on_lane=None, limit=QUEUE_DEPTH):
+        """Entries that a name claims. A name on the other lane claims nothing."""
+        if on_lane is not None and on_lane != lane(tile):
+            return []
         taken = self.queues[tile][:limit]
         del self.queues[tile][:limit]
         return taken

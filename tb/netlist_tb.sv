@@ -129,29 +129,38 @@ module netlist_tb;
     tri_valid = 0;
   endtask
 
-  // Names a tile from the current falling edge and checks that one empty beat answers it.
+  // Names a tile on each lane from the current falling edge, the tile of lane l with ty[0] ^ tx[1] = l, and checks
+  // that one empty beat answers each.
   task automatic expect_empty(logic [7:0] tile, string what);
-    int beats = 0;
-    int empty = 0;
-    drn_rsp_ready = 1;
-    drn_req_valid = 1;
-    drn_req_tile = tile;
-    if (drn_req_ready !== 1'b1) fail($sformatf("%s: drn_req_ready is %b", what, drn_req_ready));
-    while (drn_req_ready !== 1'b1) @(negedge clk);
+    logic [7:0] named [2];
+    int beats [2] = '{0, 0};
+    named[0] = tile[4] ^ tile[1] ? tile ^ 8'h02 : tile;
+    named[1] = named[0] ^ 8'h02;
+    drn_rsp_ready = 2'b11;
+    drn_req_valid = 2'b11;
+    drn_req_tile = {named[1], named[0]};
+    if (drn_req_ready !== 2'b11) fail($sformatf("%s: drn_req_ready is %b", what, drn_req_ready));
+    while (drn_req_ready !== 2'b11) @(negedge clk);
     @(negedge clk);
-    drn_req_valid = 0;
+    drn_req_valid = 2'b00;
     repeat (24) begin
-      if (drn_rsp_valid === 1'b1) begin
-        beats++;
-        empty += drn_rsp_empty === 1'b1;
-        if (drn_rsp_tile !== tile || drn_rsp_entry !== '0 || drn_rsp_last !== 1'b1 || drn_rsp_empty !== 1'b1)
-          fail($sformatf("%s: beat tile %h entry %h last %b empty %b, expected an empty beat for tile %h",
-                         what, drn_rsp_tile, drn_rsp_entry, drn_rsp_last, drn_rsp_empty, tile));
+      for (int lane = 0; lane < 2; lane++) begin
+        if (drn_rsp_valid[lane] === 1'b1) begin
+          beats[lane]++;
+          if (drn_rsp_tile[8*lane +: 8] !== named[lane] || drn_rsp_entry[64*lane +: 64] !== '0 ||
+              drn_rsp_last[lane] !== 1'b1 || drn_rsp_empty[lane] !== 1'b1)
+            fail($sformatf("%s: lane %0d beat tile %h entry %h last %b empty %b, expected an empty beat for tile %h",
+                           what, lane, drn_rsp_tile[8*lane +: 8], drn_rsp_entry[64*lane +: 64], drn_rsp_last[lane],
+                           drn_rsp_empty[lane], named[lane]));
+        end
       end
       @(negedge clk);
     end
-    if (beats != 1) fail($sformatf("%s: %0d beats for tile %h, expected one", what, beats, tile));
-    $display("%s: tile %h answered by %0d beats, %0d empty", what, tile, beats, empty);
+    for (int lane = 0; lane < 2; lane++)
+      if (beats[lane] != 1) fail($sformatf("%s: %0d beats for tile %h on lane %0d, expected one", what, beats[lane],
+                                           named[lane], lane));
+    $display("%s: tiles %h and %h answered by %0d and %0d beats on lanes 0 and 1", what, named[0], named[1],
+             beats[0], beats[1]);
   endtask
 
   task automatic register_access(bit write, logic [3:0] address, logic [31:0] data, output logic [31:0] value);
@@ -236,18 +245,27 @@ module netlist_tb;
     always @(posedge clk) if (watching && stalled_next[gate] === 1'b1) stalled_edges[gate]++;
   end
 
-  bit draining = 0;
-  bit name_taken = 0;
-  int name_pointer = 0;
-  int accepted = 0;
+  // Tile number index of a lane's 128 in raster order.
+  function automatic logic [7:0] lane_tile(int lane, int index);
+    int ty = index >> 3;
+    int tx = (index & 6) << 1 | ((ty ^ lane) & 1) << 1 | (index & 1);
+    return 8'(ty << 4 | tx);
+  endfunction
+
+  bit       draining = 0;
+  bit [1:0] name_taken = '0;
+  int       name_pointer [2] = '{0, 0};
+  int       accepted = 0;
 
   always @(negedge clk) begin
     if (tri_valid && tri_ready === 1'b1) accepted++;
     if (draining) begin
-      if (name_taken) name_pointer = (name_pointer + 1) % 256;
-      drn_req_valid = 1;
-      drn_req_tile = 8'(name_pointer);
-      name_taken = drn_req_ready === 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (name_taken[lane]) name_pointer[lane] = (name_pointer[lane] + 1) % 128;
+        drn_req_tile[8*lane +: 8] = lane_tile(lane, name_pointer[lane]);
+        name_taken[lane] = drn_req_ready[lane] === 1'b1;
+      end
+      drn_req_valid = 2'b11;
     end
   end
 
@@ -262,7 +280,7 @@ module netlist_tb;
     end
     writes = 0;
     watching = 1;
-    drn_rsp_ready = 1;
+    drn_rsp_ready = 2'b11;
     tri_data = box_triangle(0, 15, 0, 15);
     tri_valid = 1;
     repeat (400) @(negedge clk);
@@ -271,7 +289,7 @@ module netlist_tb;
     tri_valid = 0;
     repeat (400) @(negedge clk);
     draining = 0;
-    drn_req_valid = 0;
+    drn_req_valid = 2'b00;
     watching = 0;
 
     fewest_stalled = stalled_edges.min()[0];
@@ -304,7 +322,7 @@ module netlist_tb;
              register_reset_cycles);
 
     reset_both();
-    if (tri_ready !== 1'b1 || drn_req_ready !== 1'b1)
+    if (tri_ready !== 1'b1 || drn_req_ready !== 2'b11)
       fail($sformatf("ready not high two edges after the core reset: tri_ready %b drn_req_ready %b", tri_ready,
                      drn_req_ready));
     case (test_name)

@@ -9,13 +9,24 @@ module uakari_crw_tb;
                          OP_DISCARDS = 8'h05, OP_MARK = 8'h06, OP_RESET = 8'h07, OP_REG_RESET = 8'h08,
                          OP_WRITE = 8'h09, OP_READ = 8'h0A, OP_DRAIN = 8'h0B, OP_WAIT_IDLE = 8'h0C,
                          OP_WINDOW = 8'h0D, OP_END = 8'hFF;
-  localparam int OFF = 0, RASTER = 1, COLUMN = 2, MORTON = 3, ROTATE = 4, RANDOM = 5;
+  localparam int OFF = 0, RASTER = 1, COLUMN = 2, MORTON = 3, ROTATE = 4, RANDOM = 5, OLDEST = 6;
   localparam int OLD = 0, NEW = 1, EITHER = 2;
   localparam logic [3:0] ORIGIN = 4'h0, STATUS = 4'h1, STALL0 = 4'h4;
   localparam real REG_PERIOD = 4.0;
   localparam int ACCESS_LIMIT = 30;          // reg_clk cycles, about ten expected
   localparam int QUIET_LIMIT = 20000;        // core cycles without a transfer
   localparam int RUN_LIMIT = 400000;
+  localparam int LANES = 2;
+  localparam int BACKLOG_SETTLE = 100;       // cycles for the store backlog, at most 72 triangles
+  localparam int BACKLOG_WINDOW = 256;
+  // The block holds at most 72 triangles short of the end of their walk: two in the input buffer,
+  // two in the rebase stages, 64 in the store and four in the contexts. The hand-off is the second
+  // rebase stage holding, since the latency table gives it no edge of its own. Once 72 later
+  // triangles have been accepted, a triangle's last block has therefore left its context. Its
+  // entries then need 8 edges from the issue register to the last bank write, and 32 cycles for
+  // 16 entries ahead in a full write buffer, because the lanes' reads take half of a bank's cycles.
+  localparam int TRIANGLE_CAPACITY = 72;
+  localparam int WRITE_ALLOWANCE = 8 + 2 * 16;
 
   // DUT PORTS
   logic         clk = 0;
@@ -25,15 +36,15 @@ module uakari_crw_tb;
   logic         tri_valid = 0;
   logic         tri_ready;
   logic [295:0] tri_data = '0;
-  logic         drn_req_valid = 0;
-  logic         drn_req_ready;
-  logic [7:0]   drn_req_tile = '0;
-  logic         drn_rsp_valid;
-  logic         drn_rsp_ready = 0;
-  logic [7:0]   drn_rsp_tile;
-  logic [63:0]  drn_rsp_entry;
-  logic         drn_rsp_last;
-  logic         drn_rsp_empty;
+  logic [1:0]   drn_req_valid = '0;
+  logic [1:0]   drn_req_ready;
+  logic [15:0]  drn_req_tile = '0;
+  logic [1:0]   drn_rsp_valid;
+  logic [1:0]   drn_rsp_ready = '0;
+  logic [15:0]  drn_rsp_tile;
+  logic [127:0] drn_rsp_entry;
+  logic [1:0]   drn_rsp_last;
+  logic [1:0]   drn_rsp_empty;
   logic         reg_req = 0;
   logic         reg_we = 0;
   logic [3:0]   reg_addr = '0;
@@ -106,9 +117,11 @@ module uakari_crw_tb;
   bit      new_seen [256];           // flipper group already seen at its new origin
   int      exp_row = 0;
   int      accepted = 0;             // triangles accepted since the core reset
+  int      accepted_edge [$];        // edge that accepted each of them
   int      entries_total = 0;
+  int      outstanding = 0;          // entries accepted and not yet returned
   int      beats_total = 0;
-  int      last_tile = 0;
+  int      last_tile [LANES] = '{0, 0};  // newest tile with an expected entry of each lane
 
   function automatic void push(int tile, logic [63:0] value, logic [63:0] other, int group, int number);
     expect_t item;
@@ -120,8 +133,9 @@ module uakari_crw_tb;
     item.group = 8'(group);
     item.number = 32'(number);
     pending[tile].push_back(item);
-    last_tile = tile;
+    last_tile[lane_of(tile)] = tile;
     entries_total++;
+    outstanding++;
   endfunction
 
   // Pushes the entries of one accepted line at the old origin, the new one, or either.
@@ -371,30 +385,46 @@ module uakari_crw_tb;
   bit        drain_pending_only = 0;
   bit        drain_twice = 0;
   bit        drain_fullest = 0;
+  bit        drain_wrong = 0;           // now and then a tile of the other lane
   int        drain_ready = 100;
   int        drain_on = 0;
   int        drain_off = 0;
-  int        drain_pointer = 0;
-  int        drain_rotation = 0;
+  int        drain_pointer [LANES] = '{0, 0};
+  int        drain_rotation [LANES] = '{0, 0};
   int        duty_count = 0;
   bit        manual = 0;              // names from manual_names, ready from manual_ready
-  int        manual_names [$];
+  int        manual_names [LANES][$];
   bit        manual_ready = 1;
-  int        forced_name = -1;
+  bit        toggle_ready = 0;        // drn_rsp_ready inverted every cycle, the lanes in opposite phase
+  int        held_offers = 0;
+  int        forced_name [LANES] = '{-1, -1};
   int        walked = -1;              // newest triangle with an entry returned since the reset
+  int        both_beats = 0;           // cycles in which both lanes' beats were taken
+  int        last_side [LANES] = '{0, 0};  // bank of the lane named last, 0 for bank 2l
+  int        held_name_edges [$];      // pending-only names given to any tile while the intake was held
 
-  int        names [$];               // accepted names not yet answered, in order
-  int        name_edges [$];
-  int        named [256];             // names offered or accepted and not yet answered
-  int        name_offer = -1;         // tile held on drn_req_tile
-  int        repeat_name = -1;
-  int        response_beats = 0;
-  response_t responses [$];
-  int        first_beat_edge = -1;
-  int        last_beat_edge = -1;
-  bit        rsp_valid_before = 0;
-  bit        rsp_taken_before = 0;
-  logic [81:0] rsp_before = '0;
+  int        names [LANES][$];        // accepted names not yet answered, in order
+  int        name_edges [LANES][$];
+  int        named [256];             // own-lane names offered or accepted and not yet answered
+  int        name_offer [LANES] = '{-1, -1};  // tile held on the lane's drn_req_tile
+  int        repeat_name [LANES] = '{-1, -1};
+  int        response_beats [LANES] = '{0, 0};
+  response_t responses [LANES][$];
+  int        wrong_names = 0;          // other-lane names answered
+  int        first_beat_edge [LANES] = '{-1, -1};
+  int        last_beat_edge [LANES] = '{-1, -1};
+  bit        rsp_valid_before [LANES] = '{0, 0};
+  bit        rsp_taken_before [LANES] = '{0, 0};
+  logic [73:0] rsp_before [LANES];
+
+  // Lane l serves the tiles with ty[0] ^ tx[1] = l.
+  function automatic int lane_of(int tile);
+    return ((tile >> 4) ^ (tile >> 1)) & 1;
+  endfunction
+
+  function automatic logic [73:0] rsp_fields(int lane);
+    return {drn_rsp_tile[8 * lane +: 8], drn_rsp_entry[64 * lane +: 64], drn_rsp_last[lane], drn_rsp_empty[lane]};
+  endfunction
 
   function automatic int order_tile(int order, int index);
     int x = 0;
@@ -412,8 +442,8 @@ module uakari_crw_tb;
     endcase
   endfunction
 
-  function automatic int current_order();
-    return drain_order == ROTATE ? RASTER + drain_rotation % 3 : drain_order;
+  function automatic int current_order(int lane);
+    return drain_order == ROTATE ? RASTER + drain_rotation[lane] % 3 : drain_order;
   endfunction
 
   // Entries of a tile that are likely in its queue. The walk takes triangles in order, so every
@@ -430,59 +460,120 @@ module uakari_crw_tb;
     return named[tile] == 0 && (likely ? likely_queued(tile) > 0 : pending[tile].size() > 0);
   endfunction
 
-  function automatic int next_in_order();
-    int tile = order_tile(current_order(), drain_pointer);
-    drain_pointer++;
-    if (drain_pointer == 256) begin
-      drain_pointer = 0;
-      drain_rotation++;
-    end
+  // Next tile of the lane in the current order.
+  function automatic int next_in_order(int lane);
+    int tile;
+    do begin
+      tile = order_tile(current_order(lane), drain_pointer[lane]);
+      drain_pointer[lane]++;
+      if (drain_pointer[lane] == 256) begin
+        drain_pointer[lane] = 0;
+        drain_rotation[lane]++;
+      end
+    end while (lane_of(tile) != lane);
     return tile;
   endfunction
 
-  // Tile with the most expected entries, the first found in the current order. Naming it
-  // before its entries arrive keeps its queue short, which suits the sustained run.
-  function automatic int fullest_tile();
+  // Inverting tx[1] moves a tile to the other lane.
+  function automatic int random_tile(int lane);
+    int tile = $urandom_range(255);
+    return lane_of(tile) == lane ? tile : tile ^ 2;
+  endfunction
+
+  // A tile of the other lane, one with expected entries where there is one.
+  function automatic int wrong_tile(int lane);
+    int start = $urandom_range(255);
+    int tile;
+    for (int step = 0; step < 256; step++) begin
+      tile = (start + step) & 255;
+      if (lane_of(tile) != lane && pending[tile].size() > 0) return tile;
+    end
+    return random_tile(1 - lane);
+  endfunction
+
+  // Tile of the lane with the most entries likely in its queue, the first found in the current
+  // order. Naming it keeps its queue short and still claims entries, which suits the sustained run.
+  function automatic int fullest_tile(int lane);
     int best = -1;
     int best_index = 0;
     int best_count = 0;
+    int count;
     int index;
     int tile;
     for (int step = 0; step < 256; step++) begin
-      index = (drain_pointer + step) & 255;
-      tile = order_tile(current_order(), index);
-      if (named[tile] == 0 && pending[tile].size() > best_count) begin
+      index = (drain_pointer[lane] + step) & 255;
+      tile = order_tile(current_order(lane), index);
+      count = named[tile] == 0 && lane_of(tile) == lane ? likely_queued(tile) : 0;
+      if (count > best_count) begin
         best = tile;
-        best_count = pending[tile].size();
+        best_count = count;
         best_index = index;
       end
     end
     if (best >= 0) begin
-      if (best_index < drain_pointer) drain_rotation++;
-      drain_pointer = (best_index + 1) & 255;
+      if (best_index < drain_pointer[lane]) drain_rotation[lane]++;
+      drain_pointer[lane] = (best_index + 1) & 255;
     end
     return best;
   endfunction
 
-  // Next tile to name, or -1. Pending-only names go to tiles that likely hold an entry, else
-  // to any tile with an expected entry.
-  function automatic int choose_name();
+  // Tile (tx, ty) is in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}.
+  function automatic int bank_of(int tile);
+    return lane_of(tile) << 1 | ((tile ^ (tile >> 5)) & 1);
+  endfunction
+
+  // Tile of the lane whose oldest unclaimed entry is the oldest, among those whose oldest
+  // unclaimed entry is in its queue, because TRIANGLE_CAPACITY later triangles have been accepted,
+  // the last of them at least WRITE_ALLOWANCE cycles ago. When both of the lane's banks have such
+  // a tile, the bank not named last goes first, because a run of reads on one bank holds its
+  // writes and stalls the walk. A tile with a name unanswered is left out, since the entries that
+  // name claims are only known when its response ends.
+  function automatic int oldest_tile(int lane);
+    int best [2] = '{-1, -1};
+    int oldest [2];
+    int number;
+    int accept;
+    int side;
+    for (int tile = 0; tile < 256; tile++) begin
+      if (lane_of(tile) != lane || named[tile] != 0 || pending[tile].size() == 0) continue;
+      number = int'(pending[tile][0].number);
+      if (number + TRIANGLE_CAPACITY >= accepted) continue;
+      if (accepted_edge[number + TRIANGLE_CAPACITY] > edges + 1 - WRITE_ALLOWANCE) continue;
+      accept = accepted_edge[number];
+      side = bank_of(tile) & 1;
+      if (best[side] < 0 || accept < oldest[side]) begin
+        best[side] = tile;
+        oldest[side] = accept;
+      end
+    end
+    side = best[1 - last_side[lane]] >= 0 ? 1 - last_side[lane] : last_side[lane];
+    if (best[side] >= 0) last_side[lane] = side;
+    return best[side];
+  endfunction
+
+  // Next tile for the lane to name, or -1. Pending-only names go to tiles that likely hold an
+  // entry, else to any tile with an expected entry.
+  function automatic int choose_name(int lane);
     int tile;
     int start;
     if (drain_order == OFF) return -1;
+    if (drain_wrong && $urandom_range(15) == 0) return wrong_tile(lane);
     // An entry that no triangle should have written is only found by naming its tile, so a
     // stream held this long also names tiles without expected entries.
-    if (held_cycles > 64 || !drain_pending_only)
-      return drain_order == RANDOM ? $urandom_range(255) : next_in_order();
+    if (held_cycles > 64 || !drain_pending_only) begin
+      if (drain_pending_only) held_name_edges.push_back(edges + 1);
+      return drain_order == RANDOM ? random_tile(lane) : next_in_order(lane);
+    end
+    if (drain_order == OLDEST) return oldest_tile(lane);
     if (drain_fullest) begin
-      tile = fullest_tile();
+      tile = fullest_tile(lane);
       if (tile >= 0) return tile;
     end
     for (int likely = 1; likely >= 0; likely--) begin
       start = $urandom_range(255);
       for (int step = 0; step < 256; step++) begin
-        tile = drain_order == RANDOM ? (start + step) & 255 : next_in_order();
-        if (may_name(tile, likely[0])) return tile;
+        tile = drain_order == RANDOM ? (start + step) & 255 : next_in_order(lane);
+        if (lane_of(tile) == lane && may_name(tile, likely[0])) return tile;
       end
     end
     return -1;
@@ -493,6 +584,7 @@ module uakari_crw_tb;
     drain_pending_only = payload[4];
     drain_twice = payload[5];
     drain_fullest = payload[6];
+    drain_wrong = payload[7];
     drain_ready = int'(payload[15:8]);
     drain_on = int'(payload[47:32]);
     drain_off = int'(payload[63:48]);
@@ -503,6 +595,7 @@ module uakari_crw_tb;
   int   line = 0;
   int   stim_wait = 0;                // 0 none, 1 register access, 2 STATUS idle, 3 core reset
   bit   stim_done = 0;
+  bit   stim_stop = 0;                // the rest of the stimulus is left out
   int   offer_line = -1;               // line held on tri_data, -2 for a made-up discard
   int   idle_left = 0;
   int   discards_left = 0;
@@ -526,8 +619,8 @@ module uakari_crw_tb;
   int   reset_m = 1;                  // first edge that samples rst_n low
   int   reset_n = -1;                 // first edge that samples rst_n high again
   bit   reset_settled = 0;
-  bit   name_since_reset = 1;
-  bit   post_reset_name = 0;          // the first name after a core reset returns an empty beat
+  bit   name_since_reset [LANES] = '{1, 1};
+  bit   post_reset_name [LANES] = '{0, 0};  // the first name after a core reset returns an empty beat
   int   resets_done = 0;
   int   discarded = 0;                // transfers at edges m and m + 1 of a core reset
 
@@ -535,10 +628,35 @@ module uakari_crw_tb;
   bit   window_done = 0;
   int   window_first = 0;
   int   window_last = 0;
+  int   window_least = 0;               // cycles
+  int   window_level = 0;               // entries outstanding before the first edge
   int   window_entries = 0;
   int   window_held = 0;
+  int   window_beats [LANES] = '{0, 0};
+  int   window_empty [LANES] = '{0, 0};
+  int   window_gaps [LANES] = '{0, 0};  // cycles in which the lane had no beat taken
   real  window_start_ns = 0;
   real  window_end_ns = 0;
+
+  // Level and counters after each edge from the one before the window's earliest start.
+  typedef struct {
+    int  level;
+    int  entries;
+    int  held;
+    int  beats [LANES];
+    int  empty [LANES];
+    int  gaps [LANES];
+    real time_ns;
+  } window_point_t;
+
+  window_point_t window_trace [$];
+  int            level_edge [int];       // first traced edge after which each level held
+
+  bit          held_origin_armed = 0;   // ORIGIN write posted once the intake is held
+  int          held_origin_after = 0;
+  logic [31:0] held_origin = '0;
+  int          watched_first = -1;      // first of the two triangles that waited at the intake
+  int          watched_returned = 0;
 
   function automatic bit in_reset_window(int edge_number);
     return reset_m >= 0 && edge_number >= reset_m && (reset_n < 0 || edge_number <= reset_n + 2);
@@ -601,7 +719,8 @@ module uakari_crw_tb;
           reset_settled = 0;
           reset_count = reset_cycles;
           core_in_reset++;
-          if (name_offer < 0 && forced_name < 0) forced_name = last_tile;
+          for (int lane = 0; lane < LANES; lane++)
+            if (name_offer[lane] < 0 && forced_name[lane] < 0) forced_name[lane] = last_tile[lane];
           if (reset_mode == 3) begin
             void'(post_access(1, ORIGIN, reset_value, 0, 0, 2));
             void'(post_reg_reset(2));
@@ -636,6 +755,7 @@ module uakari_crw_tb;
   // Advances the stimulus until a triangle is offered or the stream has to wait.
   function automatic void run_stimulus();
     logic [295:0] payload;
+    if (stim_stop) stim_done = 1;
     for (int guard = 0; guard < 8 && offer_line == -1 && !stim_done; guard++) begin
       case (stim_wait)
         1: begin
@@ -668,6 +788,13 @@ module uakari_crw_tb;
           tri_data = payload;
         end
         OP_ORIGIN: begin
+          if (payload[48]) begin
+            held_origin = payload[31:0];
+            held_origin_after = int'(payload[47:32]);
+            held_origin_armed = 1;
+            line++;
+            continue;
+          end
           if (origin_pending() || reg_queue.size() > 0) return;
           void'(post_access(1, ORIGIN, payload[31:0], 1));
           origin_group++;
@@ -741,9 +868,8 @@ module uakari_crw_tb;
         end
         OP_WINDOW: begin
           window_open = 1;
-          window_first = edges + 1;
-          window_last = edges + int'(payload[15:0]);
-          window_start_ns = $realtime + period_ns / 2;
+          window_first = edges + 2;
+          window_least = int'(payload[15:0]);
           line++;
         end
         OP_END: begin
@@ -763,78 +889,94 @@ module uakari_crw_tb;
   function automatic void core_checks();
     bit ready_low = reset_m >= 0 && edges >= reset_m + 1 && (reset_n < 0 || edges <= reset_n + 1);
     bit ready_high = reset_n >= 0 && edges == reset_n + 2;
-    if (ready_low && (tri_ready !== 1'b0 || drn_req_ready !== 1'b0))
+    if (ready_low && (tri_ready !== 1'b0 || drn_req_ready !== 2'b00))
       mismatch($sformatf("ready high %0d edges into a core reset (tri_ready %b, drn_req_ready %b)",
                          edges - reset_m, tri_ready, drn_req_ready));
-    if (ready_high && (tri_ready !== 1'b1 || drn_req_ready !== 1'b1))
+    if (ready_high && (tri_ready !== 1'b1 || drn_req_ready !== 2'b11))
       mismatch($sformatf("ready not high two edges after a core reset (tri_ready %b, drn_req_ready %b)",
                          tri_ready, drn_req_ready));
     if (startup && edges < reset_m + 2) return;
-    if (edges >= reset_m + 2 && !name_since_reset && drn_rsp_valid !== 1'b0)
-      mismatch("drn_rsp_valid high after a core reset");
     if ($isunknown({tri_ready, drn_req_ready, drn_rsp_valid})) mismatch("unknown ready or valid");
-    if (drn_rsp_valid !== 1'b1 && {drn_rsp_tile, drn_rsp_entry, drn_rsp_last, drn_rsp_empty} !== '0)
-      mismatch($sformatf("response outputs not zero while drn_rsp_valid is low: tile %h entry %h last %b empty %b",
-                         drn_rsp_tile, drn_rsp_entry, drn_rsp_last, drn_rsp_empty));
-    if (drn_rsp_valid === 1'b1 && drn_rsp_empty && (!drn_rsp_last || drn_rsp_entry !== '0))
-      mismatch("empty beat without drn_rsp_last or with a nonzero entry");
-    if (rsp_valid_before && !rsp_taken_before && !(reset_m >= 0 && edges <= reset_m + 2) &&
-        (drn_rsp_valid !== 1'b1 || {drn_rsp_tile, drn_rsp_entry, drn_rsp_last, drn_rsp_empty} !== rsp_before))
-      mismatch("response beat changed before it was taken");
+    for (int lane = 0; lane < LANES; lane++) lane_checks(lane);
   endfunction
 
-  function automatic void check_entry(int tile);
+  function automatic void lane_checks(int lane);
+    logic [73:0] beat = rsp_fields(lane);
+    if (edges >= reset_m + 2 && !name_since_reset[lane] && drn_rsp_valid[lane] !== 1'b0)
+      mismatch($sformatf("lane %0d: drn_rsp_valid high after a core reset", lane));
+    if (drn_rsp_valid[lane] !== 1'b1 && beat !== '0)
+      mismatch($sformatf("lane %0d: response outputs not zero while drn_rsp_valid is low: %s", lane,
+                         $sformatf("tile %h entry %h last %b empty %b", beat[73:66], beat[65:2], beat[1], beat[0])));
+    if (drn_rsp_valid[lane] === 1'b1 && beat[0] && (!beat[1] || beat[65:2] !== '0))
+      mismatch($sformatf("lane %0d: empty beat without drn_rsp_last or with a nonzero entry", lane));
+    if (rsp_valid_before[lane] && !rsp_taken_before[lane] && !(reset_m >= 0 && edges <= reset_m + 2) &&
+        (drn_rsp_valid[lane] !== 1'b1 || beat !== rsp_before[lane]))
+      mismatch($sformatf("lane %0d: response beat changed before it was taken", lane));
+  endfunction
+
+  function automatic void check_entry(int tile, logic [63:0] value);
     expect_t want;
     if (pending[tile].size() == 0) begin
-      mismatch($sformatf("tile %h returned entry %h that no triangle wrote", tile, drn_rsp_entry));
+      mismatch($sformatf("tile %h returned entry %h that no triangle wrote", tile, value));
       return;
     end
     want = pending[tile].pop_front();
+    outstanding--;
     if (int'(want.number) > walked) walked = int'(want.number);
-    if (drn_rsp_entry === want.value && !(want.either && new_seen[want.group])) return;
-    if (want.either && drn_rsp_entry === want.other) begin
+    if (watched_first >= 0 && int'(want.number) - watched_first inside {0, 1} && value === want.value)
+      watched_returned++;
+    if (value === want.value && !(want.either && new_seen[want.group])) return;
+    if (want.either && value === want.other) begin
       new_seen[want.group] = 1;
       return;
     end
-    if (want.either && drn_rsp_entry === want.value)
+    if (want.either && value === want.value)
       mismatch($sformatf("tile %h: entry %h took the old origin after an earlier triangle took the new one",
-                         tile, drn_rsp_entry));
+                         tile, value));
     else
-      mismatch($sformatf("tile %h returned %h, expected %h%s", tile, drn_rsp_entry, want.value,
+      mismatch($sformatf("tile %h returned %h, expected %h%s", tile, value, want.value,
                          want.either ? $sformatf(" or %h", want.other) : ""));
   endfunction
 
-  function automatic void take_beat();
-    int tile = int'(drn_rsp_tile);
+  function automatic void take_beat(int lane);
+    logic [73:0] beat = rsp_fields(lane);
+    int tile = int'(beat[73:66]);
     response_t done;
     beats_total++;
     quiet_cycles = 0;
-    last_beat_edge = edges + 1;
-    if (first_beat_edge < 0) first_beat_edge = edges + 1;
-    if (names.size() == 0) begin
-      mismatch($sformatf("beat for tile %h without an accepted name", tile));
+    last_beat_edge[lane] = edges + 1;
+    if (first_beat_edge[lane] < 0) first_beat_edge[lane] = edges + 1;
+    if (names[lane].size() == 0) begin
+      mismatch($sformatf("lane %0d: beat for tile %h without an accepted name", lane, tile));
       return;
     end
-    if (tile != names[0]) mismatch($sformatf("beat for tile %h while tile %h was named first", tile, names[0]));
-    if (post_reset_name) begin
-      post_reset_name = 0;
-      if (!drn_rsp_empty)
-        mismatch($sformatf("tile %h named right after a core reset returned entry %h", tile, drn_rsp_entry));
+    if (tile != names[lane][0])
+      mismatch($sformatf("lane %0d: beat for tile %h while tile %h was named first", lane, tile, names[lane][0]));
+    if (post_reset_name[lane]) begin
+      post_reset_name[lane] = 0;
+      if (!beat[0])
+        mismatch($sformatf("lane %0d: tile %h named right after a core reset returned entry %h", lane, tile,
+                           beat[65:2]));
     end
-    if (!drn_rsp_empty) begin
-      response_beats++;
-      check_entry(tile);
+    if (lane_of(names[lane][0]) != lane) begin
+      if (!beat[0] || !beat[1])
+        mismatch($sformatf("lane %0d: tile %h of the other lane answered with entry %h, last %b, empty %b", lane,
+                           tile, beat[65:2], beat[1], beat[0]));
+    end else if (!beat[0]) begin
+      response_beats[lane]++;
+      check_entry(tile, beat[65:2]);
     end
-    if (!drn_rsp_last) return;
+    if (!beat[1]) return;
     done.tile = tile;
-    done.beats = response_beats;
-    done.empty = drn_rsp_empty;
-    done.accept_edge = name_edges[0];
-    responses.push_back(done);
-    response_beats = 0;
-    if (named[names[0]] > 0) named[names[0]]--;
-    void'(names.pop_front());
-    void'(name_edges.pop_front());
+    done.beats = response_beats[lane];
+    done.empty = beat[0];
+    done.accept_edge = name_edges[lane][0];
+    responses[lane].push_back(done);
+    response_beats[lane] = 0;
+    if (lane_of(names[lane][0]) != lane) wrong_names++;
+    else if (named[names[lane][0]] > 0) named[names[lane][0]]--;
+    void'(names[lane].pop_front());
+    void'(name_edges[lane].pop_front());
   endfunction
 
   function automatic void resolve_flip();
@@ -862,8 +1004,9 @@ module uakari_crw_tb;
     end else if (offer_line >= 0) begin
       push_line(offer_line, OLD, origin_group, accepted);
     end
-    if (window_open && edges + 1 >= window_first && edges + 1 <= window_last)
+    if (window_open && edges + 1 >= window_first)
       window_entries += entries_total - entries_before;
+    accepted_edge.push_back(edges + 1);
     accepted++;
     if (offer_line == -2) begin
       discards_left--;
@@ -874,85 +1017,152 @@ module uakari_crw_tb;
     offer_line = -1;
   endfunction
 
-  function automatic void accept_name();
+  function automatic void accept_name(int lane);
+    int tile = name_offer[lane];
     quiet_cycles = 0;
     if (in_reset_window(edges + 1)) begin
-      if (edges + 1 > reset_m + 1) mismatch("tile name accepted while drn_req_ready should be low in a core reset");
-      named[name_offer]--;
-      forced_name = name_offer;
+      if (edges + 1 > reset_m + 1)
+        mismatch($sformatf("lane %0d: tile name accepted while drn_req_ready should be low in a core reset", lane));
+      if (lane_of(tile) == lane) named[tile]--;
+      forced_name[lane] = tile;
       discarded++;
     end else begin
-      names.push_back(name_offer);
-      name_edges.push_back(edges + 1);
-      if (!name_since_reset) begin
-        name_since_reset = 1;
-        post_reset_name = edges + 1 <= reset_n + 4;
+      names[lane].push_back(tile);
+      name_edges[lane].push_back(edges + 1);
+      if (!name_since_reset[lane]) begin
+        name_since_reset[lane] = 1;
+        post_reset_name[lane] = edges + 1 <= reset_n + 4;
       end
     end
-    name_offer = -1;
+    name_offer[lane] = -1;
   endfunction
 
-  function automatic void drive_names();
+  function automatic void drive_names(int lane, bit duty_on);
     int tile = -1;
-    bit duty_on;
-    duty_count++;
-    duty_on = drain_on == 0 || (duty_count % (drain_on + drain_off)) < drain_on;
-    if (name_offer < 0) begin
-      if (forced_name >= 0) begin
-        tile = forced_name;
-        forced_name = -1;
+    if (name_offer[lane] < 0) begin
+      if (forced_name[lane] >= 0) begin
+        tile = forced_name[lane];
+        forced_name[lane] = -1;
       end else if (manual) begin
-        if (manual_names.size() > 0) tile = manual_names.pop_front();
-      end else if (repeat_name >= 0) begin
-        tile = repeat_name;
-        repeat_name = -1;
+        if (manual_names[lane].size() > 0) tile = manual_names[lane].pop_front();
+      end else if (repeat_name[lane] >= 0) begin
+        tile = repeat_name[lane];
+        repeat_name[lane] = -1;
       end else if (duty_on) begin
-        tile = choose_name();
-        if (tile >= 0 && drain_twice) repeat_name = tile;
+        tile = choose_name(lane);
+        if (tile >= 0 && drain_twice && lane_of(tile) == lane) repeat_name[lane] = tile;
       end
       if (tile >= 0) begin
-        name_offer = tile;
-        named[tile]++;
+        name_offer[lane] = tile;
+        if (lane_of(tile) == lane) named[tile]++;
       end
     end
-    drn_req_valid = name_offer >= 0;
-    drn_req_tile = name_offer >= 0 ? 8'(name_offer) : 8'h00;
+    drn_req_valid[lane] = name_offer[lane] >= 0;
+    drn_req_tile[8 * lane +: 8] = name_offer[lane] >= 0 ? 8'(name_offer[lane]) : 8'h00;
   endfunction
 
   // Work in flight is cut off at the reset, after the beats that may still come at edge m + 2.
   function automatic void settle_reset();
-    names.delete();
-    name_edges.delete();
     foreach (named[tile]) named[tile] = 0;
-    if (name_offer >= 0) named[name_offer] = 1;
-    repeat_name = -1;
-    response_beats = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      names[lane].delete();
+      name_edges[lane].delete();
+      if (name_offer[lane] >= 0 && lane_of(name_offer[lane]) == lane) named[name_offer[lane]]++;
+      repeat_name[lane] = -1;
+      response_beats[lane] = 0;
+      name_since_reset[lane] = 0;
+    end
     for (int tile = 0; tile < 256; tile++) pending[tile].delete();
+    outstanding = 0;
     foreach (new_seen[group]) new_seen[group] = 0;
     accepted = 0;
+    accepted_edge.delete();
     walked = -1;
     flip_line = -1;
-    name_since_reset = 0;
     reset_settled = 1;
+  endfunction
+
+  // The window can start at any edge from window_first on. It ends at the first edge that leaves a
+  // level of entries outstanding that was also the level before an edge at least the least length
+  // earlier, and starts at the earliest such edge. The block has then returned as many entries as
+  // it accepted within the window.
+  function automatic void step_window();
+    int edge_number = edges + 1;
+    window_point_t point;
+    window_point_t opening;
+    int start;
+    if (edge_number < window_first - 1) return;
+    point.level = outstanding;
+    point.entries = window_entries;
+    point.held = window_held;
+    point.beats = window_beats;
+    point.empty = window_empty;
+    point.gaps = window_gaps;
+    point.time_ns = $realtime + period_ns / 2;
+    window_trace.push_back(point);
+    if (!level_edge.exists(outstanding)) level_edge[outstanding] = edge_number;
+    if (edge_number < window_first + window_least - 1) return;
+
+    if (level_edge[outstanding] <= edge_number - window_least) begin
+      start = level_edge[outstanding] + 1;
+    end else if (edge_number >= window_first + 4 * window_least) begin
+      start = window_first;
+      mismatch($sformatf("window: %0d entries outstanding after %0d cycles, %0d at its start", outstanding,
+                         edge_number - start + 1, window_trace[0].level));
+    end else begin
+      return;
+    end
+    opening = window_trace[start - window_first];
+    window_start_ns = window_trace[start - window_first + 1].time_ns;
+    window_end_ns = point.time_ns;
+    window_first = start;
+    window_last = edge_number;
+    window_level = opening.level;
+    window_entries -= opening.entries;
+    window_held -= opening.held;
+    for (int lane = 0; lane < LANES; lane++) begin
+      window_beats[lane] -= opening.beats[lane];
+      window_empty[lane] -= opening.empty[lane];
+      window_gaps[lane] -= opening.gaps[lane];
+    end
+    window_open = 0;
+    window_done = 1;
+  endfunction
+
+  // One lane's response channel: ready for the next edge, and the beat taken at it.
+  function automatic bit response_cycle(int lane);
+    bit ready;
+    bit beat;
+    if (toggle_ready) ready = lane == 0 ? !drn_rsp_ready[0] : drn_rsp_ready[0];
+    else ready = manual ? manual_ready : ($urandom_range(99) < drain_ready);
+    drn_rsp_ready[lane] = ready;
+    if (drn_rsp_valid[lane] === 1'b1 && !ready) held_offers++;
+    // The outputs start from any value, and the power-up reset clears them only after its third edge.
+    beat = drn_rsp_valid[lane] === 1'b1 && ready && edges >= 3;
+    if (beat) take_beat(lane);
+    rsp_valid_before[lane] = drn_rsp_valid[lane] === 1'b1;
+    rsp_taken_before[lane] = beat;
+    rsp_before[lane] = rsp_fields(lane);
+    if (window_open && edges + 1 >= window_first) begin
+      if (beat && rsp_before[lane][0]) window_empty[lane]++;
+      else if (beat) window_beats[lane]++;
+      else window_gaps[lane]++;
+    end
+    return beat;
   endfunction
 
   // One core cycle: sample at the falling edge, check, then drive for the next rising edge.
   // A transfer at that edge is known now, because ready and valid are both settled.
   function automatic void core_cycle();
-    bit rsp_ready_now;
-    bit beat;
+    bit beats [LANES];
+    bit duty_on;
 
     core_checks();
     resolve_flip();
 
-    rsp_ready_now = manual ? manual_ready : ($urandom_range(99) < drain_ready);
-    drn_rsp_ready = rsp_ready_now;
-    // The outputs start from any value, and the power-up reset clears them only after its third edge.
-    beat = drn_rsp_valid === 1'b1 && rsp_ready_now && edges >= 3;
-    if (beat) take_beat();
-    rsp_valid_before = drn_rsp_valid === 1'b1;
-    rsp_taken_before = beat;
-    rsp_before = {drn_rsp_tile, drn_rsp_entry, drn_rsp_last, drn_rsp_empty};
+    // lane 1 first, so that toggling reads lane 0's ready of the last cycle
+    for (int lane = LANES - 1; lane >= 0; lane--) beats[lane] = response_cycle(lane);
+    if (beats[0] && beats[1]) both_beats++;
     if (!reset_settled && edges >= reset_m + 1) settle_reset();
 
     step_reset();
@@ -962,14 +1172,14 @@ module uakari_crw_tb;
     if (window_open && edges + 1 >= window_first && offer_line != -1 && tri_ready !== 1'b1) window_held++;
     if (offer_line != -1 && tri_ready === 1'b1) accept_triangle();
 
-    drive_names();
-    if (name_offer >= 0 && drn_req_ready === 1'b1) accept_name();
-
-    if (window_open && edges + 1 >= window_last) begin
-      window_open = 0;
-      window_done = 1;
-      window_end_ns = $realtime + period_ns / 2;
+    duty_count++;
+    duty_on = drain_on == 0 || (duty_count % (drain_on + drain_off)) < drain_on;
+    for (int lane = 0; lane < LANES; lane++) begin
+      drive_names(lane, duty_on);
+      if (name_offer[lane] >= 0 && drn_req_ready[lane] === 1'b1) accept_name(lane);
     end
+
+    if (window_open) step_window();
   endfunction
 
   initial begin : core_domain
@@ -1015,25 +1225,49 @@ module uakari_crw_tb;
     while (held_cycles < cycles) @(posedge clk);
   endtask
 
+  function automatic bit drain_busy();
+    for (int lane = 0; lane < LANES; lane++)
+      if (names[lane].size() > 0 || name_offer[lane] >= 0 || manual_names[lane].size() > 0) return 1;
+    return 0;
+  endfunction
+
   task automatic wait_responses();
-    while (names.size() > 0 || name_offer >= 0 || manual_names.size() > 0) @(posedge clk);
+    while (drain_busy()) @(posedge clk);
   endtask
 
-  // Names the tiles by hand with drn_rsp_ready high and checks the entries of each response.
-  task automatic name_exactly(int tiles [$], int counts [$], string what);
-    int first = responses.size();
+  // Names each tile by hand on the given lane with drn_rsp_ready high, and checks the entries of
+  // each response. A count of zero asks for one empty beat.
+  task automatic name_on_lanes(int tiles [$], int lanes [$], int counts [$], string what);
+    int first [LANES];
+    int taken [LANES];
+    int lane;
+    int index;
+    for (lane = 0; lane < LANES; lane++) begin
+      first[lane] = responses[lane].size();
+      taken[lane] = 0;
+    end
     manual = 1;
     manual_ready = 1;
-    foreach (tiles[k]) manual_names.push_back(tiles[k]);
+    foreach (tiles[k]) manual_names[lanes[k]].push_back(tiles[k]);
     wait_responses();
     foreach (tiles[k]) begin
-      if (first + k >= responses.size())
-        mismatch($sformatf("%s: no response for tile %h", what, tiles[k]));
-      else if (responses[first + k].beats != counts[k])
-        mismatch($sformatf("%s: tile %h returned %0d entries, expected %0d", what, tiles[k],
-                           responses[first + k].beats, counts[k]));
+      lane = lanes[k];
+      index = first[lane] + taken[lane];
+      taken[lane]++;
+      if (index >= responses[lane].size())
+        mismatch($sformatf("%s: no response for tile %h on lane %0d", what, tiles[k], lane));
+      else if (responses[lane][index].beats != counts[k] || (counts[k] == 0 && !responses[lane][index].empty))
+        mismatch($sformatf("%s: tile %h returned %0d entries on lane %0d, expected %0d%s", what, tiles[k],
+                           responses[lane][index].beats, lane, counts[k],
+                           counts[k] == 0 ? " and an empty beat" : ""));
     end
     manual = 0;
+  endtask
+
+  task automatic name_exactly(int tiles [$], int counts [$], string what);
+    int lanes [$];
+    foreach (tiles[k]) lanes.push_back(lane_of(tiles[k]));
+    name_on_lanes(tiles, lanes, counts, what);
   endtask
 
   // Drains until every expected entry has arrived and STATUS reads idle, then names every
@@ -1059,7 +1293,7 @@ module uakari_crw_tb;
       if (status[0] !== 1'b0) begin
         drain_order = RASTER;
         drain_pending_only = 0;
-        drain_pointer = 0;
+        drain_pointer = '{0, 0};
         wait_edges(256);
         drain_order = OFF;
         wait_responses();
@@ -1089,6 +1323,7 @@ module uakari_crw_tb;
     finished = 1;
     $display("stimulus lines %0d, entries %0d, beats %0d, register accesses %0d", line, entries_total,
              beats_total, reg_completed);
+    if (wrong_names > 0) $display("names of the other lane's tiles %0d, each answered by one empty beat", wrong_names);
     if (resets_done > 0)
       $display("core resets %0d, transfers discarded by them %0d", resets_done, discarded);
     if (flips[OLD] + flips[NEW] + flips[EITHER] > 0)
@@ -1106,30 +1341,43 @@ module uakari_crw_tb;
 
   // TEST PHASES
 
-  // The drain returns at most one entry a cycle, so the rate is measured at the intake. A
-  // triangle is offered every cycle and each takes two or more windows, so the store stays
-  // full and each acceptance in the window stands for one triangle that leaves the store for
-  // the walk. The entries of the triangles accepted in the window, over its length, are then
-  // the entries written per cycle. Null triangles fill the store first, so the window opens
-  // as the first covering triangles reach the walk, with the queues empty.
+  // The rate is measured at the intake. A triangle is offered every cycle, so the store stays
+  // full and each acceptance in the window stands for one triangle that leaves the store for the
+  // walk. Null triangles fill the store first. The window starts and ends at the same level of
+  // entries outstanding, so its entries over its length are also the entries returned a cycle.
   task automatic workload_phase();
     logic [31:0] stalls [4];
     int claims [5];
+    int held_names = 0;
+    int length;
     real rate;
     wait (window_done);
-    rate = real'(window_entries) / real'(window_last - window_first + 1);
+
+    // The drain's end-of-stimulus fallback must not start before the window closes.
+    if (stim_done) mismatch("bench: the stimulus ran out before the window closed");
+    stim_stop = 1;
+    length = window_last - window_first + 1;
+    rate = real'(window_entries) / real'(length);
     $display("FIGURE entries_per_cycle %.3f", rate);
     $display("FIGURE window_start_ns %.3f", window_start_ns);
     $display("FIGURE window_end_ns %.3f", window_end_ns);
-    foreach (claims[size]) claims[size] = 0;
-    foreach (responses[k])
-      if (responses[k].accept_edge >= window_first && responses[k].accept_edge <= window_last)
-        claims[responses[k].beats]++;
-    $display("window of %0d cycles: %0d entries, intake held %0d cycles", window_last - window_first + 1,
-             window_entries, window_held);
-    $display("names accepted in the window by entries returned, 0 to 4: %0d %0d %0d %0d %0d", claims[0],
-             claims[1], claims[2], claims[3], claims[4]);
-    if (rate < 2.0) mismatch($sformatf("sustained rate %.3f entries a cycle", rate));
+    $display("window of %0d cycles from edge %0d at %0d entries outstanding: %0d entries, intake held %0d cycles",
+             length, window_first, window_level, window_entries, window_held);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (claims[size]) claims[size] = 0;
+      foreach (responses[lane][k])
+        if (responses[lane][k].accept_edge >= window_first && responses[lane][k].accept_edge <= window_last)
+          claims[responses[lane][k].beats]++;
+      $display("lane %0d in the window: %0d entries, %0d empty beats, %0d cycles without a beat", lane,
+               window_beats[lane], window_empty[lane], window_gaps[lane]);
+      $display("lane %0d names accepted in the window by entries returned, 0 to 4: %0d %0d %0d %0d %0d", lane,
+               claims[0], claims[1], claims[2], claims[3], claims[4]);
+    end
+    foreach (held_name_edges[k]) held_names += held_name_edges[k] inside {[window_first:window_last]};
+    $display("names offered in the window because the intake was held: %0d", held_names);
+    if (window_entries < 2 * length)
+      mismatch($sformatf("sustained rate %.4f entries a cycle, %0d entries in %0d cycles", rate, window_entries,
+                         length));
     read_stalls(stalls);
     $display("stall cycles per bank at the window end: %0d %0d %0d %0d", stalls[0], stalls[1],
              stalls[2], stalls[3]);
@@ -1139,7 +1387,7 @@ module uakari_crw_tb;
     wait (window_open);
     while (!window_done) begin
       @(negedge clk);
-      if (tri_ready !== 1'b1 || drn_req_ready !== 1'b1)
+      if (tri_ready !== 1'b1 || drn_req_ready !== 2'b11)
         mismatch($sformatf("ready low while idle (tri_ready %b, drn_req_ready %b)", tri_ready, drn_req_ready));
     end
     $display("FIGURE window_start_ns %.3f", window_start_ns);
@@ -1217,37 +1465,49 @@ module uakari_crw_tb;
   task automatic drain_phase();
     int tiles [$];
     int counts [$];
+    int lanes [$];
+    int entries [LANES];
     int tile;
+    int lane;
     int first;
+    int span;
 
-    // back-to-back two-entry tiles
+    // back-to-back two-entry tiles on both lanes at once
     wait_mark(1);
     for (int index = 0; index < 128; index++) begin
       tiles.push_back(index);
       counts.push_back(2);
     end
-    first_beat_edge = -1;
+    first_beat_edge = '{-1, -1};
+    both_beats = 0;
     name_exactly(tiles, counts, "back-to-back two-entry tiles");
-    $display("back-to-back drain: 256 entries in %0d cycles", last_beat_edge - first_beat_edge + 1);
-    if (last_beat_edge - first_beat_edge + 1 != 256)
-      mismatch($sformatf("256 entries of back-to-back names took %0d cycles", last_beat_edge - first_beat_edge + 1));
+    for (lane = 0; lane < LANES; lane++) begin
+      span = last_beat_edge[lane] - first_beat_edge[lane] + 1;
+      $display("back-to-back drain: lane %0d returned 128 entries in %0d cycles from edge %0d", lane, span,
+               first_beat_edge[lane]);
+      if (span != 128) mismatch($sformatf("lane %0d: 128 entries of back-to-back names took %0d cycles", lane, span));
+    end
+    $display("back-to-back drain: both lanes returned an entry in %0d cycles", both_beats);
+    if (both_beats < 120) mismatch($sformatf("the lanes returned entries together in only %0d cycles", both_beats));
     mark_released = 1;
 
     // a tile named twice in a row, with drn_rsp_ready low in the middle of the first response
     wait_mark(2);
     for (int pick = 0; pick < 4; pick++) begin
       tile = (8 + pick % 2) << 4 | (pick * 5);
-      first = responses.size();
+      lane = lane_of(tile);
+      first = responses[lane].size();
       manual = 1;
       manual_ready = 1;
-      manual_names.push_back(tile);
-      manual_names.push_back(tile);
-      while (responses.size() == first && response_beats == 0) @(posedge clk);
+      manual_names[lane].push_back(tile);
+      manual_names[lane].push_back(tile);
+      while (responses[lane].size() == first && response_beats[lane] == 0) @(posedge clk);
       manual_ready = 0;
       wait_edges(2 + pick);
       manual_ready = 1;
       wait_responses();
-      if (responses.size() < first + 2 || responses[first].beats != 4 || !responses[first + 1].empty)
+      if (responses[lane].size() < first + 2 || responses[lane][first].beats != 4 ||
+          !responses[lane][first + 1].empty)
         mismatch($sformatf("tile %h named twice did not return four entries and then an empty beat", tile));
     end
     manual = 0;
@@ -1264,20 +1524,140 @@ module uakari_crw_tb;
     wait_mark(3);
     tiles.delete();
     counts.delete();
-    first = 0;
+    entries = '{0, 0};
     for (int index = 0; index < 32; index++) begin
-      tiles.push_back(8'hC0 | ((index * 5) & 31));
+      tile = 'hC0 | ((index * 5) & 31);
+      lane = lane_of(tile);
+      tiles.push_back(tile);
       counts.push_back(((index * 5) & 15) / 4 + 1);
-      first += counts[index];
+      entries[lane] += counts[index];
     end
-    first_beat_edge = -1;
+    first_beat_edge = '{-1, -1};
     name_exactly(tiles, counts, "back-to-back tiles of one to four entries");
-    $display("back-to-back drain: %0d entries of one to four a tile in %0d cycles", first,
-             last_beat_edge - first_beat_edge + 1);
-    if (last_beat_edge - first_beat_edge + 1 != first)
-      mismatch($sformatf("%0d entries of back-to-back names took %0d cycles", first,
-                         last_beat_edge - first_beat_edge + 1));
+    for (lane = 0; lane < LANES; lane++) begin
+      span = last_beat_edge[lane] - first_beat_edge[lane] + 1;
+      $display("back-to-back drain: lane %0d returned %0d entries of one to four a tile in %0d cycles", lane,
+               entries[lane], span);
+      if (span != entries[lane])
+        mismatch($sformatf("lane %0d: %0d entries of back-to-back names took %0d cycles", lane, entries[lane], span));
+    end
     mark_released = 3;
+
+    // each full tile named first on the other lane, which claims nothing, then on its own
+    wait_mark(4);
+    tiles.delete();
+    counts.delete();
+    for (int own = 0; own < 2; own++) begin
+      for (int index = 0; index < 32; index++) begin
+        tile = 'hE0 | index;
+        tiles.push_back(tile);
+        lanes.push_back(own == 1 ? lane_of(tile) : 1 - lane_of(tile));
+        counts.push_back(own * 4);
+      end
+    end
+    first = wrong_names;
+    name_on_lanes(tiles, lanes, counts, "full tiles named on the other lane and then on their own");
+    $display("other-lane names: %0d answered by one empty beat, and the tiles' own lanes then returned 128 entries",
+             wrong_names - first);
+    mark_released = 4;
+  endtask
+
+  // The ORIGIN write is posted while the last two triangles accepted wait behind a full store,
+  // and the drain resumes after its acknowledge.
+  task automatic origin_blocked_phase();
+    int tag;
+    int accepted_then;
+    int start;
+    wait (held_origin_armed);
+    wait_backpressure(held_origin_after);
+    accepted_then = accepted;
+    watched_first = accepted - 2;
+    origin_group++;
+    tag = post_access(1, ORIGIN, held_origin, 1);
+    held_origin_armed = 0;
+    wait_tag_done(tag);
+    if (accepted != accepted_then || held_cycles == 0)
+      mismatch($sformatf("bench: the intake moved during the ORIGIN write (%0d accepted, held %0d cycles)",
+                         accepted - accepted_then, held_cycles));
+    $display("ORIGIN written to %h with the intake held %0d cycles, acceptances %0d and %0d waiting", held_origin,
+             held_cycles, watched_first, watched_first + 1);
+    drain_order = ROTATE;
+    drain_pending_only = 1;
+    start = edges;
+    while (watched_returned < 2 && edges - start < 20000) @(posedge clk);
+    if (watched_returned < 2)
+      mismatch($sformatf("%0d of the two waiting triangles returned entries at the origin they were accepted with",
+                         watched_returned));
+  endtask
+
+  // A full tile stalls the walk with the drain paused until the store is full. The drain then
+  // empties that tile and pauses again, because its reads win their bank and would stall the
+  // walk, which the rate excludes. Once the store backlog has had time to drain at one triangle
+  // a cycle, the intake must take the one-window triangles back to back. The stall counters,
+  // cleared after the tile was emptied, must still read zero after the window.
+  task automatic backlog_phase();
+    logic [31:0] stalls [4];
+    int hot = 0;
+    int taken;
+    int start;
+    int held;
+    real rate;
+    wait_backpressure(50);
+    for (int tile = 0; tile < 256; tile++) if (pending[tile].size() > pending[hot].size()) hot = tile;
+    $display("backlog: intake held %0d cycles with %0d triangles accepted and tile %h full", held_cycles, accepted,
+             hot);
+    drain_order = ROTATE;
+    drain_pending_only = 1;
+    drain_fullest = 1;
+    start = edges;
+    while (pending[hot].size() > 0 && edges - start < 2000) @(posedge clk);
+    drain_order = OFF;
+    $display("backlog: tile %h emptied %0d cycles after the drain resumed", hot, edges - start);
+    wait_responses();
+    for (int bank = 0; bank < 4; bank++) wait_tag_done(post_access(1, STALL0 + 4'(bank), '0));
+    wait_edges(BACKLOG_SETTLE);
+
+    taken = accepted;
+    start = edges;
+    held = 0;
+    while (edges - start < BACKLOG_WINDOW) begin
+      @(posedge clk);
+      held += tri_ready !== 1'b1;
+    end
+    taken = accepted - taken;
+    rate = real'(taken) / real'(BACKLOG_WINDOW);
+    read_stalls(stalls);
+    drain_order = ROTATE;
+    $display("backlog: %0d one-window triangles accepted in %0d cycles, %.3f a cycle, tri_ready low in %0d",
+             taken, BACKLOG_WINDOW, rate, held);
+    $display("backlog: stall cycles per bank from the clear to the window end: %0d %0d %0d %0d", stalls[0],
+             stalls[1], stalls[2], stalls[3]);
+    if (stalls[0] + stalls[1] + stalls[2] + stalls[3] != 0)
+      mismatch("backlog: the walk stalled with the drain paused, so the window does not measure the intake");
+    if (rate < 0.95) mismatch($sformatf("one-window triangles accepted at %.3f a cycle after the backlog", rate));
+  endtask
+
+  // Four-entry responses with drn_rsp_ready high and low in turn, then random traffic with a
+  // random ready in every cycle.
+  task automatic ready_toggle_phase();
+    int tiles [$];
+    int counts [$];
+    int beats;
+    wait_mark(1);
+    for (int index = 0; index < 16; index++) begin
+      tiles.push_back((4 + index / 8) << 4 | index % 8);
+      counts.push_back(4);
+    end
+    beats = beats_total;
+    held_offers = 0;
+    toggle_ready = 1;
+    name_exactly(tiles, counts, "drn_rsp_ready toggling every cycle");
+    toggle_ready = 0;
+    $display("ready toggling: %0d beats taken, %0d offered with ready low and held", beats_total - beats,
+             held_offers);
+    if (beats_total - beats != 64 || held_offers == 0)
+      mismatch($sformatf("ready toggling: %0d beats for 64 entries, %0d held", beats_total - beats, held_offers));
+    mark_released = 1;
   endtask
 
   // WATCHDOG
@@ -1318,6 +1698,9 @@ module uakari_crw_tb;
       "idle": idle_phase();
       "stall": stall_phase();
       "drain": drain_phase();
+      "origin_blocked": origin_blocked_phase();
+      "backlog": backlog_phase();
+      "ready_toggle": ready_toggle_phase();
       default: ;
     endcase
     drain_out();

@@ -5,7 +5,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from crw_model import (  # noqa: E402
     DISCARD, FULL, FULL_ONLY, INCLUSIVE, NO_ACCEPT, OUTSIDE, PARTIAL,
-    Triangle, Walker, classify, entry, split_entry, tile_class,
+    Triangle, Walker, bank, classify, entry, lane, split_entry, tile_class,
 )
 
 OPEN = (0, 0, 1)   # A, B, C of an edge that holds every pixel inside
@@ -113,7 +113,7 @@ def test_sequence_wraps_and_queues_keep_order():
     walker.accept(single)
     walker.accept(single)
     assert [split_entry(value)[0] for value in walker.queues[0x12]] == [16383, 0]
-    assert walker.drain(0x12, 1) == [entry(16383, FULL, 0, 0)]
+    assert walker.drain(0x12, limit=1) == [entry(16383, FULL, 0, 0)]
 
 
 def test_origin_moves_the_region():
@@ -123,3 +123,30 @@ def test_origin_moves_the_region():
     walker = Walker()
     walker.write_origin(64 | 5 << 16)
     assert [tile for tile, _ in walker.accept(tri)] == [0, 1, 2]
+
+
+# BANKS AND LANES
+
+def test_banks_and_lanes():
+    # tile (tx, ty) = (2, 0) is in bank {0 ^ 1, 0 ^ 0} = 2, on lane 1
+    assert bank(0x02) == 2 and lane(0x02) == 1
+    assert bank(0x30) == 3 and lane(0x30) == 1
+    for tile in range(256):
+        tx, ty = tile & 15, tile >> 4
+        assert lane(tile) == (ty & 1) ^ (tx >> 1 & 1)
+        assert bank(tile) >> 1 == lane(tile)
+    # every aligned 4x4 window puts four tiles in each bank, so eight on each lane
+    for x0 in range(0, 16, 4):
+        for y0 in range(0, 16, 4):
+            tiles = [(y0 + dy) << 4 | (x0 + dx) for dy in range(4) for dx in range(4)]
+            assert sorted(bank(tile) for tile in tiles) == [b for b in range(4) for _ in range(4)]
+
+
+def test_name_on_the_other_lane_claims_nothing():
+    walker = Walker()
+    walker.accept(Triangle(xmin=2, xmax=3, ymin=0, ymax=0))
+    assert walker.drain(0x02, on_lane=0) == []
+    assert walker.drain(0x03, on_lane=0) == []
+    assert walker.drain(0x02, on_lane=1) == [entry(0, FULL, 0, 0)]
+    assert walker.drain(0x03, on_lane=1) == [entry(0, FULL, 0, 0)]
+    assert walker.drain(0x02, on_lane=1) == []
