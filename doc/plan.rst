@@ -161,7 +161,7 @@ Stall
 
 The stall is one registered signal, computed a cycle ahead in the queue writer. For each bank it takes the buffer's occupancy after this cycle's push, with no credit for pops, and adds the size of the next cycle's push. The merge knows that size a cycle ahead: during a stall it is its held lists, and otherwise the covered tiles of the evaluation in the array's result register, counted per bank. The stall is raised when the sum exceeds the buffer depth in any bank. Because nothing is pushed in a stalled cycle, a buffer never overflows.
 
-The buffers are 8 entries deep (16 with 32 evaluators). A window puts exactly four tiles in each bank, so one evaluation can push four entries into one bank (eight with 32 evaluators). With both drain lanes at full rate the reads take half of every bank's cycles, in runs of up to four on one bank, and a bank whose buffer runs dry while the walk is stalled for another bank loses its cycle for good. An earlier version added the worst-case push instead of the real one and had 12 entries, which left four of them for the stream. The walk then stalled in 47% of the cycles of the workload run and the rate was 1.86 entries a cycle. Counting the real push raised it to 1.997, and 16 entries to 2.000, with the bank-balanced workload (``runs/rate_e32.rst``).
+The buffers are 8 entries deep (16 with 32 evaluators). A window puts exactly four tiles in each bank, so one evaluation can push four entries into one bank (eight with 32 evaluators). With both drain lanes at full rate the reads take half of every bank's cycles, in runs of up to four on one bank, and a bank whose buffer runs dry while the walk is stalled for another bank loses its cycle for good. An earlier version added the worst-case push instead of the real one and had 12 entries, which left four of them for the stream. The walk then stalled in 47% of the cycles of the workload run and the rate was 1.86 entries a cycle. Counting the real push and 16 entries, with a workload spread evenly over the banks, gave 2.000 (``runs/rate_e32.rst``).
 
 When the stall is high, every window-pipeline stage holds, from the stepper's walk state through the broadcast, repeater and evaluator registers to the merge output, and the merge pushes nothing. It acts through the clock-gate enables of those stages, so it reaches a few tens of clock gates rather than thousands of flop enables. The stall flop is replicated for the stepper, for each quadrant of the array and for the merge, and synthesis keeps the copies. The intake and the store keep accepting during a stall, context loads from the store go on, and the bank writes keep draining the buffers. The stall counters count, for each bank, the cycles held because of that bank.
 
@@ -250,12 +250,13 @@ The bit-exact Python model and the case generator are written from this plan and
 
 The sign-off command runs the testbench on the RTL and on both netlists, and judges coverage, mutants, equivalence, crossings, timing, layout and the decks. The project's own checks cover what it does not measure, on the final netlist (``make final-checks``): a scan shift through every chain in ``shift`` mode, a four-state simulation from unknown state in which no control output is unknown after reset and a tile named right after reset returns an empty beat, the latency of a one-window triangle and the hold of every window-pipeline clock gate while its stall copy is high, the idle-to-full ratio of standard-cell power from the ``idle`` and ``workload`` runs with the extracted parasitics at the typical corner, and the SLVT share. The floorplan check holds the placed design to the outline, keep-outs, pin sides, macro orientation, routing layers and scan chains in CI.
 
-The workload run measures the sustained rate at the intake with both lanes draining. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk. It then counts the entries of the triangles accepted over a window of at least 4,096 cycles that starts and ends with the same number of entries accepted but not yet returned, and divides by the window's length. Over such a window the block returns as many entries as it accepts, so queues that only fill can't raise the figure. On each lane the stand-in for the fine rasterizer names tiles that hold entries and takes every beat.
+The workload run measures the sustained rate at the intake with both lanes draining. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk. It then counts the entries of the triangles accepted over a window of at least 4,096 cycles that starts and ends with the same number of entries accepted but not yet returned, and divides by the window's length. Over such a window the block returns as many entries as it accepts, so queues that only fill can't raise the figure. The triangles keep the four banks within three entries of each other. On each lane the stand-in for the fine rasterizer takes every beat and names, oldest first, tiles whose entries must be in their queues: those of a triangle after which the block has accepted 72 more, the most it can hold ahead of the walk's end, and at least 40 cycles ago.
 
 Known weaknesses of the testbench, from its mutation runs and from reading the rate condition:
 
 * Every run starts ``reg_clk`` 1.27 ns after ``clk``. The three random runs that the twelve-run limit merged into one had covered three phases of the register clock against the core clock.
-* The sustained rate sits at its ceiling with no margin. The workload case gives 2.000 entries a cycle, but the same generator with two other seeds gave 2.000 and 1.9993 (three cycles without a beat on one lane in 4,097), and tiles spread over the region but not over the banks gave 1.948 (``runs/rate_e32.rst``).
+* The sustained rate sits at its ceiling with no margin, and one cycle without a beat on either lane fails the run. The workload case and the same generator with two other seeds give 2.000 entries a cycle, but tiles spread over the region and not over the banks gave 1.948 to 1.975 (``runs/rate_e32.rst``).
+* The workload's drain stand-in names only tiles whose entries it knows of, from the triangles it sent, which a fine rasterizer can't do.
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. It survives in the mutation check as undecided, not as proved.
 * The register port's recovery count after a register reset (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding that bit at zero survives. By reasoning, not by a test: the core drops an abandoned acknowledge within about three ``clk`` cycles of the port's request falling, and the acknowledge's synchronizer then clears it within two ``reg_clk`` edges, so the shortened count of the mutant still starts no access on a stale acknowledge at the specified clocks. The full count keeps the port safe for a core clock slower than specified.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
@@ -264,6 +265,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 87a8ec5, after the first whole sign-off run found nothing in it to change. From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/`` with the report's line. The outline was fixed at the same point from the measured area: 54,029 synthesized cells of 8,536 um2 and 4,541 um2 of macros give a core of 470 rows, 191.43 x 126.90 um at 53.8% utilization, in a die of 193.59 x 129.06 um (24,984 um2), which is 1.5:1.
+
+A second review of the plan showed that one drain lane held the sustained rate at one entry a cycle and that the intake halved its rate after a store backlog (review rows R14 and R15). The RTL changes for them are commits 9b026f3 and ef06853, with the bench runs that showed each fault in ``runs/rate_e32.rst``. They add the second drain lane, the intake's one-cycle wait, the stall by the size of the next push and 16-entry write buffers. The outline stays as fixed, and its utilization at the floorplan is now 58.1% (``runs/floorplan_lanes.rst``).
 
 Size
 ----
