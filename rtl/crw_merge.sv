@@ -112,10 +112,13 @@ module crw_merge #(
     end
   end
 
-  // Blocks are aligned to their size
+  // Blocks are aligned to their size, and a stall holds a valid push.
   always_ff @(posedge clk) begin
     if (!reset && eval_valid) begin
       assert (eval_tile_x0 % 4'(BLOCK_W) == 4'd0 && eval_tile_y0 % 4'(BLOCK_H) == 4'd0);
+    end
+    if (!reset && stall_merge) begin
+      assert (merge_valid);
     end
   end
 
@@ -158,6 +161,7 @@ module crw_merge #(
 
   // NEXT PUSH
   // During a stall the held lists are pushed next, otherwise the lists of the evaluation now at the input.
+  // A stall is only raised for a push that is waiting, so the held lists are valid whenever it is high.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic [3:0]  held_count;
@@ -166,7 +170,7 @@ module crw_merge #(
         held_count = held_count + 4'(merge_lane_valid[b*LANES + lane]);
       end
       if (stall_merge) begin
-        next_push_count[4*b +: 4] = merge_valid ? held_count : 4'd0;
+        next_push_count[4*b +: 4] = held_count;
       end else begin
         next_push_count[4*b +: 4] = eval_valid ? fresh_count[b ^ int'(swap)] : 4'd0;
       end
