@@ -82,7 +82,7 @@ Clocks and timing
      - 2.0 ns in ``shift``
      -
 
-Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``. Each of its two bits drives its lane's output-register clock gate and buffer pointers, with 416 ps inside the macro after the 445 ps budget. The Liberty models count the clock's insertion inside the macro (248 ps at SS, 182 ps at TT and 145 ps at FF for ``clk``), so the top's tree should balance against the models' clock pin latency rather than against zero. The models already carry the 5% derates of the block's constraints, so the top should not derate the macro's arcs again. They leave out the bounds on the crossings between ``clk`` and ``reg_clk``, which lie inside the macro.
+Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``. Each of its two bits drives its lane's output-register clock gate and buffer pointers, with 416 ps inside the macro after the 445 ps budget. The Liberty models count the clock's insertion inside the macro (a mean arrival at the registers of 236 ps at SS, 173 ps at TT and 138 ps at FF for ``clk`` in ``runs/signoff_lanes.rst``), so the top's tree should balance against the models' clock pin latency rather than against zero. The models already carry the 5% derates of the block's constraints, so the top should not derate the macro's arcs again. They leave out the bounds on the crossings between ``clk`` and ``reg_clk``, which lie inside the macro.
 
 Resets and scan
 ---------------

@@ -189,7 +189,7 @@ Every register group is clocked through a ``crw_clock_gate``, whose enable is th
 Clock tree
 ----------
 
-The tree builder sees no SRAM clock pin. Each SRAM is hung afterwards on its own buffer, fed from the nearest ungated register net of ``clk``, so the SRAMs are neither clocked early on a macro tree of their own nor late at the end of a long leaf wire. They take their clock 25 to 61 ps ahead of the register mean at SS, which covers part of their input hold. The clock gates sit near the top of their subtrees, at a mean depth of 4.8 buffers against 6.0 for the registers, so that in idle only the tree above the gates toggles. Clock wires are estimated on M5. The project's own report (``scripts/clock_tree.tcl``) gives insertion and skew per clock and corner after the tree and on the final layout.
+The tree builder sees no SRAM clock pin. Each SRAM is hung afterwards on its own buffer, fed from the nearest ungated register net of ``clk``, so the SRAMs are neither clocked early on a macro tree of their own nor late at the end of a long leaf wire. On the layout of ``runs/signoff_lanes.rst`` they take their clock between 59 ps ahead of and 3 ps behind the register mean at SS, which covers part of their input hold for all but bank 0. The clock gates sit near the top of their subtrees, at a mean depth of 4.8 buffers against 6.0 for the registers, so that in idle only the tree above the gates toggles. Clock wires are estimated on M5. The project's own report (``scripts/clock_tree.tcl``) gives insertion and skew per clock and corner after the tree and on the final layout.
 
 Scan
 ----

@@ -86,3 +86,33 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 64,317
      - 10,608
+   * - Sustained rate and intake backlog runs (rate_e32.rst)
+     - f385c26 to ef06853
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Global route of the two-lane floorplans (floorplan_lanes.rst)
+     - see record
+     - global route
+     - +9.1 to +16.2 (estimate)
+     -
+     -
+     - 0 to 26 edges one track over the reserve, 0 with commit ef06853
+     -
+     -
+     -
+   * - Whole sign-off with ``--record`` from a clean checkout (signoff_lanes.rst)
+     - 16f3d83
+     - sign-off, SIGNOFF PASS and own checks passed
+     - +23.7
+     - 0
+     - +8.6
+     - 7 edges one track over the 25% reserve at global route, with free tracks
+     - 0
+     - 71,841
+     - 12,028
