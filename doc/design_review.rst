@@ -70,8 +70,8 @@ The plan was reviewed before any design work against the requirements alone, by 
    * - R12
      - With 32 evaluators the plan issued two evaluations a cycle, lane 0 before lane 1, possibly of two triangles. Two lanes of different triangles need two contexts to issue at once and a merge that orders them, which the stepper and merge of 8 and 16 do not have.
      - Medium
-     - A block of 32 evaluators is 8x4 tiles of one triangle, walked like a window. Per-tile order follows as for 16, the bank buffers take eight entries a cycle and are 12 deep, and a narrow triangle uses half of the array.
-     - Every testbench run at ``EVALUATORS`` = 32, and the workload's rate (2.328 entries a cycle).
+     - A block of 32 evaluators is 8x4 tiles of one triangle, walked like a window. Per-tile order follows as for 16, the bank buffers take eight entries a cycle and are 12 deep (16 since R14), and a narrow triangle uses half of the array.
+     - Every testbench run at ``EVALUATORS`` = 32, and the workload's rate (2.328 entries a cycle over the 512-cycle window of the time, 2.000 over the window of R14).
    * - R13
      - At power-up the core leaves reset before the register port has been reset. The port's request flop is still unknown, reaches the core as an access, and can write ``ORIGIN`` with whatever the port's data flops hold (2 of 148 random starts in the four-state and random-start checks).
      - Medium

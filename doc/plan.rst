@@ -271,4 +271,4 @@ A second review of the plan showed that one drain lane held the sustained rate a
 Size
 ----
 
-Trial synthesis of the full RTL gave 37,631, 42,962 and 54,036 cells at 8, 16 and 32 evaluators (run record ``runs/trial_synthesis.rst``). The evaluator array came out at a third of its estimate and the intake at twice, so 32 is the value nearest the planned 50,000 cells, and ``EVALUATORS`` is 32. A block is then 8x4 tiles, two adjacent windows of one triangle, and each bank buffer takes up to eight entries a cycle and is 12 entries deep. A triangle whose box spans one window column still takes a whole block, so narrow triangles use half of the array.
+Trial synthesis of the full RTL gave 37,631, 42,962 and 54,036 cells at 8, 16 and 32 evaluators (run record ``runs/trial_synthesis.rst``). The evaluator array came out at a third of its estimate and the intake at twice, so 32 is the value nearest the planned 50,000 cells, and ``EVALUATORS`` is 32. A block is then 8x4 tiles, two adjacent windows of one triangle, and each bank buffer takes up to eight entries a cycle and is 16 entries deep. A triangle whose box spans one window column still takes a whole block, so narrow triangles use half of the array. The second drain lane and the deeper buffers brought the synthesized design to 59,503 cells (``runs/signoff_lanes.rst``).
