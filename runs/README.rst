@@ -116,3 +116,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 71,841
      - 12,028
+   * - ``make signoff`` from a clean checkout (signoff_lanes.rst)
+     - edbbd80
+     - sign-off, SIGNOFF PASS (record included) and own checks passed
+     - +23.7
+     - 0
+     - +8.6
+     - 7 edges one track over the 25% reserve at global route, with free tracks
+     - 0
+     - 71,841
+     - 12,028

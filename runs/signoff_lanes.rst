@@ -21,6 +21,15 @@ Two runs of ``make signoff`` from fresh clones, beside the locked limits, with a
    slvt_share: PASS: SLVT is 8.4% of cells, within 35%
    final checks: 4 passed, 0 failed
 
+The second run, of commit edbbd80, took 34 minutes and gave the same figures:
+
+::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS uakari_crw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   final checks: 4 passed, 0 failed
+
 .. list-table::
    :header-rows: 1
 
