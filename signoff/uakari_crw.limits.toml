@@ -70,3 +70,13 @@ load_ff = 5
 [[goal]]
 figure = "bench_entries_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 24985.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
