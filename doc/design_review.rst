@@ -92,3 +92,8 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Low
      - The RTL already used ``drn_rsp_ready`` at the output register's gate and pointers. The plan now exempts it from the pin-flop rule and budgets 416 ps for it, timed with the drain port's input delay.
      - Bench ready_toggle run, and sign-off timing of the paths from ``drn_rsp_ready``.
+   * - R18
+     - A scan shift can leave the register port's request to the core set, with the operation registers holding an ``ORIGIN`` write. With both resets asserted together and released after their two-cycle minimum, the core leaves reset before the port's cleared request has crossed to it and writes ``ORIGIN`` with the shifted data, two ``clk`` edges after the first edge that samples ``rst_n`` high.
+     - Medium
+     - The power-up order of R13 applies after every scan shift, and the interface and integration notes say so. The RTL is unchanged. A core that ignored a request it had not yet seen low would break the rule that an access meeting a core reset is carried out after it. Two RTL changes were considered and not taken. Holding the core's write until its reset holdoff has run out makes the joint two-cycle reset safe only while ``reg_clk`` is no slower than 4 ns, and letting the core see a synchronized copy of ``reg_rst_n`` adds a crossing. Neither removes the need for an order, because a write that meets a core reset alone must still be carried out.
+     - Scan shift simulation (``make scan-sim``): a shift that loads the pending write, then the documented order, in which ``ORIGIN`` must keep its reset value, and both resets together, which shows the write. Four-state reset check (``make xprop``) from a shift of unknown data in the documented order at its minimum, with the core's origin register checked after every edge.

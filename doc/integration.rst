@@ -87,6 +87,6 @@ Every input goes into a flop next to its pin and every output comes from one, ex
 Resets and scan
 ---------------
 
-Both resets are active low and synchronous to their own clock. At power-up ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. After that either reset can be applied alone. After a scan shift both domains need a functional reset.
+Both resets are active low and synchronous to their own clock. At power-up and after every scan shift, ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. A shift can leave a register write waiting in the register port. If both resets are asserted together for only their two-cycle minimum, the core leaves reset before the port's reset has reached it, carries the write out and overwrites ``ORIGIN``. At other times either reset can be applied alone.
 
 The macro has seventeen scan chains: chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``, each from ``scan_in[k]`` to ``scan_out[k]``. The flops have only an inverted output, so every chain inverts its data once per flop. The chain lengths are written with the layout (``scan_chains.tsv``).

@@ -273,7 +273,7 @@ The tiles are spread over four queue banks, and tile (tx, ty) is in bank {ty[0] 
 Reset
 -----
 
-Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock. At power-up both are asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. The register port's request flop is unknown until its own reset, and a core that left reset first could take it for an access and write ``ORIGIN``. After power-up either reset can be applied alone.
+Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock. At power-up and after every scan shift both are asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. Until its own reset, the register port's request flop is unknown after power-up and holds shifted data after a shift. A core that left reset first could take it for an access and write ``ORIGIN`` with the data that the port holds. Asserting both resets together for only their two-cycle minimum is not enough, because the core then leaves reset a few ``clk`` cycles before the port's cleared request reaches it. At other times either reset can be applied alone.
 
 A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and both lanes' ``drn_req_ready`` are low after edge m + 1, and both lanes' ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
 
@@ -284,4 +284,4 @@ A register reset (``reg_rst_n`` low) clears only the register port. The core kee
 Scan
 ----
 
-The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones. The flip-flops keep their inverted value, so a chain inverts its data once for each flip-flop. After a shift the block needs a functional reset of both domains.
+The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones. The flip-flops keep their inverted value, so a chain inverts its data once for each flip-flop. After a shift the block needs a functional reset of both domains, in the order given under Reset.

@@ -194,7 +194,7 @@ The tree builder sees no SRAM clock pin. Each SRAM is hung afterwards on its own
 Scan
 ----
 
-The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required.
+The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required, in the power-up order, because the register port can hold a pending write from the shift (review rows R13 and R18).
 
 Floorplan
 ---------

@@ -123,6 +123,34 @@ class Netlist:
         Path(path).write_text(FLAVOUR.sub("_ASAP7_75t_R", self.text))
 
 
+def register_flops(names, register, width=None):
+    """Flops of an RTL register among instance names: the one flop, or bits 0 to width - 1 in order."""
+    bits = [None] if width is None else range(width)
+    found = []
+    for bit in bits:
+        stem = register if bit is None else f"{register}[{bit}]"
+        pattern = re.compile("^" + re.escape(stem) + r"(\$|$)")
+        matches = [name for name in names if pattern.match(name)]
+        if len(matches) != 1:
+            raise NetlistError(f"{len(matches)} flops found for {stem}")
+        found.append(matches[0])
+    return found
+
+
+def flop_output(netlist, instance):
+    """Bench expression of the value that a flop holds."""
+    reference = f"dut.{verilog_name(instance)}"
+    return f"~{reference}.QN" if "QN" in netlist.instances[instance][1] else f"{reference}.Q"
+
+
+def origin_probe(netlist):
+    """Bench lines that give the core's origin register as core_origin."""
+    flops = register_flops(netlist.matching(r"^u_core_regs\.origin\[", r"^(SDF|DFF)"), "u_core_regs.origin", 32)
+    lines = ["wire [31:0] core_origin;"]
+    lines += [f"assign core_origin[{bit}] = {flop_output(netlist, flop)};" for bit, flop in enumerate(flops)]
+    return lines
+
+
 def simulation_files(netlist, work, models):
     """Simulation copy of the netlist in the work folder, with the cell and macro models before it."""
     copy = Path(work) / "netlist.v"

@@ -6,8 +6,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, simulate,  # noqa: E402
-                        simulation_files, verilog_name)
+from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, flop_output,  # noqa: E402
+                        origin_probe, simulate, simulation_files, verilog_name)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb" / "netlist_tb.sv"
@@ -32,20 +32,18 @@ CLOCK_GATE = r"^ICG"
 FLOP = r"^(SDF|DFF)"
 
 # Reset orders: the register port out of reset before the core, and the core first, as the
-# functional testbench releases them. Both hold each reset longer than two cycles of its clock.
+# functional testbench releases them, each reset held longer than two cycles of its clock. The
+# scan exit shifts unknown data and then gives the documented order at its minimum: both resets
+# for two cycles of reg_clk, rst_n released right after the second edge that samples reg_rst_n low.
 RESET_ORDERS = {
     "register port first": ["+core_reset=24", "+register_reset=3"],
     "core first": ["+core_reset=4", "+register_reset=3"],
+    "scan exit": ["+shift=100", "+core_reset=0", "+register_reset=2"],
 }
 
 
 class CheckError(Exception):
     pass
-
-
-def flop_output(netlist, instance):
-    reference = f"dut.{verilog_name(instance)}"
-    return f"~{reference}.QN" if "QN" in netlist.instances[instance][1] else f"{reference}.Q"
 
 
 def bank_probes(netlist):
@@ -94,7 +92,8 @@ def unwatched_stage_flops(netlist, gates):
 def write_probes(netlist, path):
     banks = bank_probes(netlist)
     gates = stall_gates(netlist)
-    lines = [f"localparam int BANKS = {len(banks)};", "wire [BANKS-1:0] bank_write;"]
+    lines = ["// Written by scripts/netlist_checks.py for " + Path(netlist.path).name + ".",
+             f"localparam int BANKS = {len(banks)};", "wire [BANKS-1:0] bank_write;"]
     lines += [f"assign bank_write[{index}] = {probe};" for index, probe in enumerate(banks)]
     lines += [f"localparam int STALL_GATES = {len(gates)};",
               "localparam string STALL_GATE_NAME [STALL_GATES] = '{",
@@ -105,6 +104,7 @@ def write_probes(netlist, path):
     for index, (gate, copy) in enumerate(gates):
         lines.append(f"assign stall_gate_clock[{index}] = dut.{verilog_name(gate)}.GCLK;")
         lines.append(f"assign stall_gate_copy[{index}] = {flop_output(netlist, copy)};")
+    lines += origin_probe(netlist)
     Path(path).write_text("\n".join(lines) + "\n")
     return gates
 
@@ -124,13 +124,15 @@ def xprop(args):
         log_name = "xprop_" + order.replace(" ", "_")
         code, lines = run(args, ["+test=xprop"] + plusargs + origin, log_name)
         for line in lines:
-            if line.startswith(("first name", "STATUS reads", "ORIGIN reads")):
+            if line.startswith(("first name", "STATUS reads", "ORIGIN reads", "core origin")):
                 print(f"  {order}: {line}")
             if line.startswith("ORIGIN reads") and "x" in line.split()[2]:
                 notes.append(f"ORIGIN unknown after the {order} reset until written")
         if not bench_passed(code, lines):
             errors = bench_errors(lines) or [f"run failed, see {args.work}/{log_name}.log"]
             failures.append(f"{order}: " + "; ".join(errors))
+        elif not origin and not any(line.startswith("core origin: 00000000") for line in lines):
+            failures.append(f"{order}: the bench did not report the core's origin")
     return failures, ", ".join([f"{len(RESET_ORDERS)} reset orders"] + notes)
 
 

@@ -7,13 +7,30 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, simulate,  # noqa: E402
-                        simulation_files, verilog_name)
+from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, origin_probe,  # noqa: E402
+                        register_flops, simulate, simulation_files, verilog_name)
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb" / "scan_shift_tb.sv"
 TOP = "scan_shift_tb"
 SCAN_FLOP = r"^SDF"
+
+# Register port flops that the scan exit case loads with a pending ORIGIN write: bench name,
+# RTL register and width.
+PORT_FLOPS = [
+    ("PORT_REQUEST", "u_regs.core_request", None),
+    ("PORT_WRITE", "u_regs.op_write", None),
+    ("PORT_ADDRESS", "u_regs.op_address", 4),
+    ("PORT_DATA", "u_regs.op_data", 32),
+    ("PORT_ACKNOWLEDGE_META", "u_regs.u_acknowledge_sync.meta", None),
+    ("PORT_ACKNOWLEDGE_SYNC", "u_regs.u_acknowledge_sync.sync_out", None),
+    ("PORT_RESET", "u_reset.reg_reset", None),
+]
+# Reset orders after the shift, with the outcome line that the bench prints for each.
+EXIT_ORDERS = {
+    "documented": "scan exit, documented reset order:",
+    "together": "scan exit, both resets together",
+}
 
 
 class CheckError(Exception):
@@ -59,10 +76,34 @@ def check_structure(netlist, chains):
         raise CheckError(f"{len(unlisted)} scan flops are on no chain of the file, such as {unlisted[0]}")
 
 
-def write_chain_include(chains, path):
+def port_positions(chains):
+    """Chain of the register port's flops, and the bench parameters that give their positions on it."""
+    flops = {name: register_flops([instance for chain in chains for instance in chain], register, width)
+             for name, register, width in PORT_FLOPS}
+    chain = {index for index, instances in enumerate(chains) for instance in instances
+             if instance in flops["PORT_REQUEST"]}
+    if len(chain) != 1:
+        raise CheckError(f"the port's request flop is on {len(chain)} chains")
+    chain = chain.pop()
+    positions = {instance: position for position, instance in enumerate(chains[chain])}
+    lines = [f"localparam int PORT_CHAIN = {chain};"]
+    for (name, _, width), instances in zip(PORT_FLOPS, flops.values()):
+        missing = [instance for instance in instances if instance not in positions]
+        if missing:
+            raise CheckError(f"{missing[0]} is not on chain {chain} with the port's request flop")
+        if width is None:
+            lines.append(f"localparam int {name} = {positions[instances[0]]};")
+        else:
+            values = ", ".join(str(positions[instance]) for instance in instances)
+            lines.append(f"localparam int {name} [{width}] = '{{{values}}};")
+    return lines
+
+
+def write_chain_include(netlist, chains, path):
     flops = [(chain, position, instance) for chain, instances in enumerate(chains)
              for position, instance in enumerate(instances)]
-    lines = [f"localparam int CHAINS = {len(chains)};",
+    lines = [f"// Written by scripts/scan_shift.py for {Path(netlist.path).name} and its chain file.",
+             f"localparam int CHAINS = {len(chains)};",
              "localparam int CHAIN_LENGTH [CHAINS] = '{" + ", ".join(str(len(chain)) for chain in chains) + "};",
              f"localparam int FLOPS = {len(flops)};",
              "localparam int FLOP_CHAIN [FLOPS] = '{" + ", ".join(str(chain) for chain, _, _ in flops) + "};",
@@ -70,12 +111,15 @@ def write_chain_include(chains, path):
              "wire [FLOPS-1:0] flop_state;"]
     for index, (_, _, instance) in enumerate(flops):
         lines.append(f"assign flop_state[{index}] = dut.{verilog_name(instance)}.QN;")
+    lines += port_positions(chains) + origin_probe(netlist)
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist in a "
-                                     "four-state simulation and check each scan output and scan flop.")
+                                     "four-state simulation and check each scan output and scan flop, then leave "
+                                     "shift mode with a pending ORIGIN write in the register port and reset in "
+                                     "the documented order and with both resets together.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain file: chain, position, clock, instance")
     parser.add_argument("--work", required=True, help="folder for the simulation copy, include and log")
@@ -88,18 +132,29 @@ def main():
     chains = read_chains(args.chains)
     netlist = Netlist(args.netlist)
     check_structure(netlist, chains)
-    write_chain_include(chains, work / "scan_chains.svh")
+    write_chain_include(netlist, chains, work / "scan_chains.svh")
     files = simulation_files(netlist, work, args.models) + [str(BENCH)]
 
-    code, lines = simulate(args.simulator, files, TOP, work / "scan_shift.log", options=["--include", str(work)])
+    failures = []
+    for order, heading in EXIT_ORDERS.items():
+        log = work / f"scan_shift_{order}.log"
+        code, lines = simulate(args.simulator, files, TOP, log, [f"+exit={order}"], ["--include", str(work)])
+        outcomes = [line for line in lines if line.startswith(heading)]
+        for line in outcomes:
+            print(f"  {line}")
+        if not bench_passed(code, lines):
+            failures += [f"{order}: {error}" for error in bench_errors(lines) or [f"run failed, see {log}"]]
+        elif len(outcomes) != 1:
+            failures.append(f"{order}: the bench printed no outcome of the scan exit, see {log}")
     lengths = [len(chain) for chain in chains]
     detail = f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all"
-    if not bench_passed(code, lines):
-        for error in bench_errors(lines) or [f"run failed, see {work / 'scan_shift.log'}"]:
-            print(f"FAIL: {error}")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
         print(f"scan-sim: FAILED, {detail}")
         return 1
-    print(f"scan-sim: passed, {detail}, shifted at 5.0 ns on both clocks")
+    print(f"scan-sim: passed, {detail}, shifted at 5.0 ns on both clocks, ORIGIN kept its reset value "
+          "after the scan exit in the documented reset order")
     return 0
 
 

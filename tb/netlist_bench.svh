@@ -44,3 +44,21 @@ task automatic end_run();
   end
   $finish;
 endtask
+
+// REGISTER PORT
+localparam logic [3:0] ORIGIN = 4'h0, STATUS = 4'h1;
+
+task automatic register_access(bit write, logic [3:0] address, logic [31:0] data, output logic [31:0] value);
+  @(negedge reg_clk);
+  reg_addr = address;
+  reg_we = write;
+  reg_wdata = data;
+  reg_req = 1;
+  value = 'x;
+  for (int cycle = 0; cycle < 60 && reg_ack !== 1'b1; cycle++) @(negedge reg_clk);
+  if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for an access to %h", address));
+  value = reg_rdata;
+  reg_req = 0;
+  for (int cycle = 0; cycle < 60 && reg_ack !== 1'b0; cycle++) @(negedge reg_clk);
+  if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after an access to %h", address));
+endtask

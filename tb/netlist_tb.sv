@@ -5,18 +5,20 @@ module netlist_tb;
   localparam real CORE_PERIOD = 0.888;
   localparam real REG_PERIOD = 4.0;
   localparam real REG_OFFSET = 1.27;
-  localparam logic [3:0] ORIGIN = 4'h0, STATUS = 4'h1;
 
   // DUT
-  // Ports, the netlist instance, fail() and end_run() are shared with the other netlist bench.
+  // Ports, the netlist instance, fail(), end_run() and register_access() are shared with the other netlist bench.
   `include "netlist_bench.svh"
 
   // NETLIST PROBES
-  // Written for each netlist by the check script: bank_write, and the stall gates with their stall copies.
+  // Written for each netlist by the check script: bank_write, the stall gates with their stall copies, and
+  // core_origin.
   `include "netlist_probes.svh"
 
   // SETTINGS
+  // A core reset of 0 cycles ends at the first clk falling edge after two reg_clk edges have sampled reg_rst_n low.
   string test_name = "xprop";
+  int    shift_cycles = 0;
   int    core_reset_cycles = 4;
   int    register_reset_cycles = 3;
   int    latency_limit = 14;
@@ -64,15 +66,49 @@ module netlist_tb;
     end
   end
 
+  // ORIGIN
+  // The core's origin register is cleared at the third clk edge of the core reset and is zero from then on,
+  // unless the reset order lets it be written.
+  bit origin_armed = 0;
+  bit origin_failed = 0;
+  int origin_edges = 0;
+
+  always @(negedge clk) begin
+    if (origin_armed && !origin_failed) begin
+      if (core_origin !== 32'h0) begin
+        fail($sformatf("the core's origin is %h after clk edge %0d", core_origin, edges));
+        origin_failed = 1;
+      end
+      origin_edges++;
+    end
+  end
+
+  // SHIFT
+  // Unknown data on every chain at the functional clocks, left at a falling edge of reg_clk.
+  task automatic scan_shift();
+    rst_n = 1;
+    reg_rst_n = 1;
+    scan_en = 1;
+    scan_in = 'x;
+    repeat (shift_cycles) @(negedge reg_clk);
+    scan_en = 0;
+    scan_in = '0;
+  endtask
+
   // RESETS
   int reset_release_edge = -1;          // first edge that samples rst_n high
 
-  // Both resets start low at time zero, and each is held for its own count of cycles. The core outputs are
-  // checked from edge 3, two edges after the first that samples rst_n low, and reg_ack from the first reg_clk edge.
+  // Both resets go low together, at time zero or after the shift, and each is held for its own count of cycles.
+  // The core outputs are checked from the third clk edge of the reset, two after the first that samples rst_n low,
+  // and reg_ack from the first reg_clk edge.
   task automatic reset_both();
+    int core_start = edges;
+    int register_start = reg_edges;
+    rst_n = 0;
+    reg_rst_n = 0;
     fork
       begin
-        wait (reg_edges == 1);
+        wait (reg_edges == register_start + 1);
         @(negedge reg_clk);
         register_armed = 1;
       end
@@ -81,11 +117,17 @@ module netlist_tb;
         reg_rst_n = 1;
       end
       begin
-        wait (edges == 3);
+        wait (edges == core_start + 3);
         core_armed = 1;
+        origin_armed = origin_check && test_name == "xprop";
       end
       begin
-        repeat (core_reset_cycles) @(negedge clk);
+        if (core_reset_cycles > 0) begin
+          repeat (core_reset_cycles) @(negedge clk);
+        end else begin
+          wait (reg_edges == register_start + 2);
+          @(negedge clk);
+        end
         rst_n = 1;
         reset_release_edge = edges + 1;
       end
@@ -163,21 +205,6 @@ module netlist_tb;
              beats[0], beats[1]);
   endtask
 
-  task automatic register_access(bit write, logic [3:0] address, logic [31:0] data, output logic [31:0] value);
-    @(negedge reg_clk);
-    reg_addr = address;
-    reg_we = write;
-    reg_wdata = data;
-    reg_req = 1;
-    value = 'x;
-    for (int cycle = 0; cycle < 60 && reg_ack !== 1'b1; cycle++) @(negedge reg_clk);
-    if (reg_ack !== 1'b1) fail($sformatf("no reg_ack for an access to %h", address));
-    value = reg_rdata;
-    reg_req = 0;
-    for (int cycle = 0; cycle < 60 && reg_ack !== 1'b0; cycle++) @(negedge reg_clk);
-    if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after an access to %h", address));
-  endtask
-
   // XPROP
   task automatic xprop_test();
     logic [31:0] value;
@@ -203,6 +230,8 @@ module netlist_tb;
     core_reset();
     expect_empty(8'h00, "first name after a core reset with entries queued");
     repeat (50) @(negedge clk);
+    if (origin_armed && !origin_failed)
+      $display("core origin: 00000000 at every clk edge from the third of the reset on, %0d edges", origin_edges);
   endtask
 
   // LATENCY
@@ -314,13 +343,15 @@ module netlist_tb;
   // DIRECTOR
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("shift=%d", shift_cycles));
     void'($value$plusargs("core_reset=%d", core_reset_cycles));
     void'($value$plusargs("register_reset=%d", register_reset_cycles));
     void'($value$plusargs("latency_limit=%d", latency_limit));
     void'($value$plusargs("origin_check=%d", origin_check));
-    $display("test %s, core reset %0d cycles, register reset %0d cycles", test_name, core_reset_cycles,
-             register_reset_cycles);
+    $display("test %s, shift %0d reg_clk cycles, core reset %0d cycles, register reset %0d cycles", test_name,
+             shift_cycles, core_reset_cycles, register_reset_cycles);
 
+    if (shift_cycles > 0) scan_shift();
     reset_both();
     if (tri_ready !== 1'b1 || drn_req_ready !== 2'b11)
       fail($sformatf("ready not high two edges after the core reset: tri_ready %b drn_req_ready %b", tri_ready,
