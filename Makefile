@@ -34,7 +34,7 @@ PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
-.PHONY: synth floorplan place picture final-picture check ci-place ci clean model function equiv early views final-checks signoff cts grt route eco finish
+.PHONY: synth floorplan place picture final-picture check ci-place ci clean model function equiv mutant-equiv early views final-checks signoff cts grt route eco finish
 
 synth:
 	@$(STAGE) synth --list $(RTL_FILES) --input tools/synth.tcl --input tools/tools.mk \
@@ -158,10 +158,27 @@ equiv: place
 		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQUIVALENCE) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages \
 			> $(BUILD_DIR)/equiv.log 2>&1 && echo pass > $(BUILD_DIR)/equiv/verdict || { tail -20 $(BUILD_DIR)/equiv.log; exit 1; }'
 
+# The evaluator's accept compare reads only the sign of its sum, and the sign-off command leaves the
+# mutant that inverts bit 32 of one such sum undecided. The mutated RTL is synthesized, and its
+# netlist is proved equal to the mutated RTL and to the design's. ACCEPT_MUTANT='--bit 41' inverts
+# the sign instead, which the second proof must reject.
+ACCEPT_MUTANT ?= --bit 32
+MUTANT_DIR = $(BUILD_DIR)/mutant_accept
+
+mutant-equiv:
+	$(PYTHON) scripts/accept_mutant.py $(MUTANT_DIR) $(ACCEPT_MUTANT)
+	$(call synthesize,$(MUTANT_DIR)/synth,$(MUTANT_DIR)/files.f)
+	$(EQUIVALENCE) $(MUTANT_DIR)/synth/uakari_crw.v $(MUTANT_DIR)/against_mutant --files $(MUTANT_DIR)/files.f \
+		> $(MUTANT_DIR)/against_mutant.log 2>&1 || { tail -20 $(MUTANT_DIR)/against_mutant.log; exit 1; }
+	@tail -2 $(MUTANT_DIR)/against_mutant.log
+	$(EQUIVALENCE) $(MUTANT_DIR)/synth/uakari_crw.v $(MUTANT_DIR)/against_design \
+		> $(MUTANT_DIR)/against_design.log 2>&1 || { tail -20 $(MUTANT_DIR)/against_design.log; exit 1; }
+	@tail -2 $(MUTANT_DIR)/against_design.log
+
 early: place views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
-CI_STEPS = model function ci-place equiv early
+CI_STEPS = model function mutant-equiv ci-place equiv early
 
 # WHOLE SIGN-OFF
 # The own checks run on the final netlist, with the flow's extracted parasitics for power.

@@ -246,7 +246,7 @@ Timing budgets
 Verification
 ------------
 
-The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic and an origin write while accepted triangles wait behind a full store, back-to-back one-window triangles after a store backlog, ``drn_rsp_ready`` changing every cycle on both lanes, each reset alone in mid-traffic with an access in the first cycle after it ends, and a random run. The sign-off command takes at most twelve runs, so the two resets share one run and the random stimulus is one run of 21 blocks.
+The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic and an origin write while accepted triangles wait behind a full store, back-to-back one-window triangles after a store backlog, ``drn_rsp_ready`` changing every cycle on both lanes, each reset alone in mid-traffic with an access in the first cycle after it ends, register resets that abandon an access in its first cycle with the core clock at five times its period, and a random run. The sign-off command takes at most twelve runs, so the two resets share one run and the random stimulus is one run of 21 blocks.
 
 The sign-off command runs the testbench on the RTL and on both netlists, and judges coverage, mutants, equivalence, crossings, timing, layout and the decks. The project's own checks cover what it does not measure, on the final netlist (``make final-checks``): a scan shift through every chain in ``shift`` mode, a four-state simulation from unknown state in which no control output is unknown after reset and a tile named right after reset returns an empty beat, the latency of a one-window triangle and the hold of every window-pipeline clock gate while its stall copy is high, the idle-to-full ratio of standard-cell power from the ``idle`` and ``workload`` runs with the extracted parasitics at the typical corner, and the SLVT share. The floorplan check holds the placed design to the outline, keep-outs, pin sides, macro orientation, routing layers and scan chains in CI.
 
@@ -257,8 +257,8 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * Every run starts ``reg_clk`` 1.27 ns after ``clk``. The three random runs that the twelve-run limit merged into one had covered three phases of the register clock against the core clock.
 * The sustained rate sits at its ceiling with no margin, and one cycle without a beat on either lane fails the run. The workload case and the same generator with two other seeds give 2.000 entries a cycle, but tiles spread over the region and not over the banks gave 1.948 to 1.975 (``runs/rate_e32.rst``).
 * The workload's drain stand-in names only tiles whose entries it knows of, from the triangles it sent, which a fine rasterizer can't do.
-* The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. It survives in the mutation check as undecided, not as proved.
-* The register port's recovery count after a register reset (``crw_regs``, ``recover[1]``) was not reached by 48 abandoned accesses, so a mutant holding that bit at zero survives. By reasoning, not by a test: the core drops an abandoned acknowledge within about three ``clk`` cycles of the port's request falling, and the acknowledge's synchronizer then clears it within two ``reg_clk`` edges, so the shortened count of the mutant still starts no access on a stale acknowledge at the specified clocks. The full count keeps the port safe for a core clock slower than specified.
+* The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. The sign-off command's own proof of such a mutant (bit 32 of the edge 0 sum in the evaluator at column 5, row 0) does not finish, and it counts as a survivor. ``make mutant-equiv`` synthesizes the RTL with that bit inverted and proves the netlist equal to that RTL and to the design's RTL, as ``make equiv`` does for the placed netlist, so the mutant is equivalent. With the sign bit inverted instead, the second proof fails.
+* The register port's recovery count after a register reset (``crw_regs``, ``recover``) matters only for a core clock slower than specified. The core can raise the acknowledge of an access abandoned in its first cycle up to two core cycles after the port's request falls. The full count samples the acknowledge three ``reg_clk`` cycles after that fall, so it holds for a core clock period of up to 6 ns. A mutant holding ``recover[1]`` at zero samples it one cycle after the fall, which holds only up to 2 ns. The ``resets`` run therefore ends with twelve reads abandoned in their first cycle at a core clock of 4.44 ns, each followed by a read of ``ORIGIN`` in the first cycle after the reset, and that mutant returns stale data for nine of them.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
 
 RTL freeze

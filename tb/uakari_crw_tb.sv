@@ -8,7 +8,7 @@ module uakari_crw_tb;
   localparam logic [7:0] OP_TRI = 8'h01, OP_FLIP = 8'h02, OP_ORIGIN = 8'h03, OP_IDLE = 8'h04,
                          OP_DISCARDS = 8'h05, OP_MARK = 8'h06, OP_RESET = 8'h07, OP_REG_RESET = 8'h08,
                          OP_WRITE = 8'h09, OP_READ = 8'h0A, OP_DRAIN = 8'h0B, OP_WAIT_IDLE = 8'h0C,
-                         OP_WINDOW = 8'h0D, OP_END = 8'hFF;
+                         OP_WINDOW = 8'h0D, OP_CLOCK = 8'h0E, OP_END = 8'hFF;
   localparam int OFF = 0, RASTER = 1, COLUMN = 2, MORTON = 3, ROTATE = 4, RANDOM = 5, OLDEST = 6;
   localparam int OLD = 0, NEW = 1, EITHER = 2;
   localparam logic [3:0] ORIGIN = 4'h0, STATUS = 4'h1, STALL0 = 4'h4;
@@ -61,7 +61,8 @@ module uakari_crw_tb;
   string test_name = "workload";
   string case_name = "workload";
   int    seed = 1;
-  real   period_ns = 0.888;
+  real   period_ns = 0.888;            // core clock period now
+  real   specified_period_ns = 0.888;
   real   reg_offset_ns = 0.9;
   int    errors = 0;
   int    edges = 0;                    // rising clk edges so far
@@ -91,6 +92,7 @@ module uakari_crw_tb;
   // CLOCKS
   initial begin : core_clock
     void'($value$plusargs("period_ns=%f", period_ns));
+    specified_period_ns = period_ns;
     forever #(period_ns / 2) clk = ~clk;
   end
 
@@ -865,6 +867,14 @@ module uakari_crw_tb;
           wait_tag = post_read(STATUS, 1, 32'h0, 32'hFFFF_FFFE);
           stim_wait = 2;
           return;
+        end
+        // A core clock slower than specified, in ps, or 0 to return to the specified one. It changes
+        // only between register accesses, and the half period in progress keeps its length.
+        OP_CLOCK: begin
+          if (reg_queue.size() > 0 || reg_state != 0) return;
+          period_ns = payload[15:0] == 0 ? specified_period_ns : real'(int'(payload[15:0])) / 1000.0;
+          $display("%0t core clock period %.3f ns", $time, period_ns);
+          line++;
         end
         OP_WINDOW: begin
           window_open = 1;
