@@ -15,6 +15,7 @@ RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/base
 LOGS = $(WORK_HOME)/logs/asap7/uakari_crw/base
 PLACED_DEF = $(BUILD_DIR)/uakari_crw.placed.def
 PLACED_NETLIST = $(BUILD_DIR)/uakari_crw.placed.v
+GLOBAL_DEF = $(BUILD_DIR)/uakari_crw.global.def
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 export FLOORPLAN_VALUES = $(BUILD_DIR)/floorplan.mk
@@ -58,8 +59,11 @@ place: floorplan
 	@$(STAGE) place --input $(RESULTS)/2_floorplan.odb --input $(RESULTS)/2_floorplan.sdc --input flow/config.mk \
 		$(foreach file,$(PLACE_TCL),--input flow/$(file)) $(FLOW_VALUES) \
 		--output $(RESULTS)/3_place.odb --output $(PLACED_DEF) --output $(PLACED_NETLIST) --output $(SCAN_CHAIN_FILE) \
+		--output $(GLOBAL_DEF) \
 		--command '$(ORFS) do-place && PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
-			$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) -no_splash flow/write_def.tcl > $(LOGS)/3_6_write_def.log 2>&1'
+			$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) -no_splash flow/write_def.tcl > $(LOGS)/3_6_write_def.log 2>&1 \
+			&& PLACED_ODB=$(RESULTS)/3_3_place_gp.odb PLACED_DEF=$(GLOBAL_DEF) \
+			$(PNR_EXE) -exit -no_init -threads $(NUM_CORES) -no_splash flow/write_def.tcl > $(LOGS)/3_6_write_global_def.log 2>&1'
 
 picture: place
 	@$(STAGE) picture --input $(PLACED_DEF) --input flow/picture.tcl --output $(BUILD_DIR)/placed.png \
@@ -77,7 +81,7 @@ check-%: place
 	else echo "check $*: failed, see $(LOGS)/3_8_check_$*.log"; cat $(BUILD_DIR)/check_$*.verdict 2>/dev/null; exit 1; fi
 
 check: $(addprefix check-,$(MODES))
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --global-def $(GLOBAL_DEF) --config flow/config.mk \
 		--floorplan $(FLOORPLAN_VALUES) --netlist $(NETLIST) --chains $(SCAN_CHAIN_FILE) \
 		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
 

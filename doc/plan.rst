@@ -212,7 +212,7 @@ The outline is a rectangle of 1.5:1, width to height, at 54% utilization. With a
    * - store edge words
      - ``fakeram7_64x256``
      - 33.25 x 46.80
-     - North-west corner, flush north and west, mirrored so its pins face east
+     - North-west corner, flush north and west, turned by 180 degrees so its pins face east with the read outputs at the top of the face
    * - store zmin, zmax
      - ``fakeram7_64x28``
      - 14.63 x 6.00
@@ -222,9 +222,13 @@ The outline is a rectangle of 1.5:1, width to height, at 54% utilization. With a
      - 16.72 x 42.00
      - East court in two columns. Outer column at the east edge with pins west, inner column mirrored with pins east
 
-Data flows west to east: pins, intake, store face, stepper, evaluator array, merge, bank court and drain pins. The two bank columns face each other across a channel of about 48 um that holds the writer, the pointers and the drain (about 2,300 um2 of cells). Each column has a bank flush north and one flush south, and the 45 um gap between them admits the merge data (inner column) and the drain pins (outer column). Every macro's pins are on one vertical edge on M4, and rotation by 90 degrees is not used.
+Data flows west to east: pins, intake, store face, stepper, evaluator array, merge, bank court and drain pins. The two bank columns face each other across a channel of 48 um. Each column has a bank flush north and one flush south, and the 45 um gap between them admits the merge data (inner column) and the drain pins (outer column). Every macro's pins are on one vertical edge on M4, and rotation by 90 degrees is not used.
 
-The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of the input pins of each SRAM for hold buffers. The room covers only the span of the input pins. The store's 256 read outputs sit together in the lowest 12 um of its face, where their escape wires fill every M4 track. Each wire must turn onto M3 or M5 before it reaches a cell, and with the router's 25% reserve those layers give about 36 tracks per micron, so 256 wires need about 7 um. An escape room of 7 um is therefore kept free of cells in front of the output pins of every SRAM. A room over the whole face pushed the cells that read and write the store into the corner below it, where global routing overflowed. The depth word macros stand 12 um below the edge word macro, so that the cells fed by its read outputs have rows right under its face.
+The court between the columns takes the cells of the queue writer, the banks and both drain lanes. From the RTL these hold about 9,000 flops: the write buffers (4 x 16 x 70 = 4,480), the tile heads and counts (256 x 5 = 1,280), the two drain lanes (about 2,600 with their 16-beat buffers), the bank read registers and the writer's control. As scan flops of about 0.36 um2 they take 3,250 um2, and with their logic 4,900 um2 at placement. The 48 um channel is 6,100 um2, of which the hold and escape rooms take 1,440, so 4,650 um2 of rows are free. At the placement density of 62% the court holds about 2,900 um2, and about 40% of these cells lie outside it, in the gap between the north and south banks of each column and west of the inner column. The floorplan check bounds the court's mean density at global placement to 67%, the highest 10 um bin of the first routed layout, which routed without overflow in the court. A wider channel draws the writer into the court but takes rows from the evaluator array. At 64 um the worst setup slack fell from +26.6 to +23.9 ps at SS, because the court's paths do not limit the clock, so the channel stays at 48 um (``runs/floorplan_closure.rst``).
+
+The SRAM inputs need about 50 ps of hold at every corner, so about 10 um of free rows are kept in front of the input pins of each SRAM for hold buffers. The room covers only the span of the input pins. The store's 256 read outputs sit together in 12 um at one end of its face, where their escape wires fill every M4 track. Each wire must turn onto M3 or M5 before it reaches a cell, and with the router's 25% reserve those layers give about 36 tracks per micron, so 256 wires need about 7 um. An escape room of 7 um is therefore kept free of cells in front of the output pins of every SRAM. A room over the whole face pushed the cells that read and write the store into the corner below it, where global routing overflowed.
+
+The store's read outputs, its write data and the stepper's bypass muxes, which read both, form the densest bundle of the design, about 770 nets. With the edge word macro mirrored, its read outputs were at the foot of the face, and the bundle met the stepper's contexts at the macro's south-east corner, where global routing overflowed on 7 gcell edges. Turned by 180 degrees, the read outputs are at the top of the face and the write data just below them, so the bundle leaves the face away from that corner. A corner room of 15 um west and 7 um east of the face is also kept free of cells through placement, under the macro's south-east corner, so that wires that still turn the corner cross empty rows. The depth word macros stand 12 um below the edge word macro. With no gap, global routing overflowed once beside the face.
 
 ``tri_`` pins are on the west edge, ``drn_`` pins on the east edge, and the register port, both clocks, ``rst_n`` and ``scan_`` pins on the south edge.
 

@@ -42,6 +42,9 @@ export SRAM_CHANNEL = 48
 export SRAM_HOLD_ROOM = 10
 export SRAM_ESCAPE_ROOM = 7
 export STORE_DEPTH_GAP = 12
+export STORE_CORNER_ROOM = 15
+# Highest mean density of the rows between the bank columns at placement
+export COURT_DENSITY_LIMIT = 67
 
 # TAPS AND POWER
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl

@@ -130,19 +130,31 @@ proc place_sram {inst x y orient} {
 }
 
 # STORE
-# The edge word macro sits in the north-west corner with the two depth word
-# macros stacked below it, all mirrored so that their pins face east.
+# The edge word macro sits in the north-west corner, turned by 180 degrees so
+# that its pins face east with the read outputs at the top of the face. Mirrored
+# instead, it put the read outputs at the foot of the face, and their wires,
+# the write data and the bypass muxes met at its south-east corner, where
+# global routing overflowed.
 set edge [find_sram fakeram7_64x256 *]
-place_sram $edge [$core xMin] [expr {[$core yMax] - [[$edge getMaster] getHeight]}] MY
+place_sram $edge [$core xMin] [expr {[$core yMax] - [[$edge getMaster] getHeight]}] R180
 
-# The gap under the edge word macro takes the cells that its read outputs feed,
-# which otherwise crowd the corner below its pin face.
+# The depth word macros are mirrored, pins east, and stand a gap of rows below
+# the edge word macro. With no gap, global routing overflowed beside its face.
 set below [expr {[[$edge getBBox] yMin] - round($::env(STORE_DEPTH_GAP) * $dbu)}]
 foreach pattern {*zmin* *zmax*} {
   set depth [find_sram fakeram7_64x28 $pattern]
   place_sram $depth [$core xMin] [expr {$below - [[$depth getMaster] getHeight]}] MY
   set below [[$depth getBBox] yMin]
 }
+
+# CORNER ROOM
+# The rows under the south-east corner of the edge word macro stay free of
+# cells through placement, as the hold rooms do, so that the wires between its
+# face and the stepper turn the corner over empty rows.
+set edge_box [$edge getBBox]
+odb::dbBlockage_create $::block [expr {[$edge_box xMax] - round($::env(STORE_CORNER_ROOM) * $dbu)}] \
+  [expr {[$edge_box yMin] - round($::env(STORE_DEPTH_GAP) * $dbu)}] \
+  [expr {[$edge_box xMax] + $::escape_room}] [$edge_box yMin] $edge
 
 # BANK COURT
 # The outer column stands on the east edge with its pins facing west. The inner

@@ -1,3 +1,5 @@
 read_db $::env(PLACED_ODB)
 write_def $::env(PLACED_DEF)
-write_verilog $::env(PLACED_NETLIST)
+if {[info exists ::env(PLACED_NETLIST)]} {
+  write_verilog $::env(PLACED_NETLIST)
+}

@@ -178,7 +178,7 @@ def check_macros(design, settings, floorplan, macros, failures):
 
     placed = {}
     wanted = [
-        ("fakeram7_64x256", "", "MY", "east"),
+        ("fakeram7_64x256", "", "R180", "east"),
         ("fakeram7_64x28", "zmin", "MY", "east"),
         ("fakeram7_64x28", "zmax", "MY", "east"),
         ("fakeram_256x64", "bank0", "MY", "east"),
@@ -217,6 +217,11 @@ def check_macros(design, settings, floorplan, macros, failures):
         ("columns aligned", placed["bank0"][0] == placed["bank1"][0] and placed["bank2"][0] == placed["bank3"][0]),
         ("channel between the columns", near(channel, placed["bank2"][0] - placed["bank0"][2], site)),
     ]
+    corner = float(settings["STORE_CORNER_ROOM"])
+    rules.append((f"{corner} um corner room under the store edge's face",
+                  any(abs(bx1 - (edge[2] - corner)) < site and abs(bx2 - (edge[2] + escape)) < site
+                      and abs(by1 - (edge[1] - gap)) < row and abs(by2 - edge[1]) < row
+                      for _, bx1, by1, bx2, by2 in design["blockages"])))
     for rule, held in rules:
         if not held:
             failures.append(f"macro placement: {rule} does not hold")
@@ -320,9 +325,49 @@ def check_chains(design, settings, macros, chain_file, failures):
                 failures.append(f"chain {index}: scan_out[{index}] is not fed from {previous[0]}")
 
 
+def check_court(design, settings, macros, stage, failures):
+    """Standard-cell density between the two bank columns, over the rows left free of keep-outs."""
+    banks = {name: placed_box(component, macros) for name, component in design["components"].items()
+             if component[0] == "fakeram_256x64"}
+    inner = [box for name, box in banks.items() if "bank0" in name or "bank1" in name]
+    outer = [box for name, box in banks.items() if "bank2" in name or "bank3" in name]
+    if not inner or not outer or not design["rows"]:
+        failures.append(f"{stage}: no bank columns or rows to bound the court")
+        return
+    x1, x2 = max(box[2] for box in inner), min(box[0] for box in outer)
+    y1 = min(row[1] for row in design["rows"])
+    y2 = max(row[1] for row in design["rows"]) + ROW_HEIGHT
+    area = (x2 - x1) * (y2 - y1)
+    for _, bx1, by1, bx2, by2 in design["blockages"]:
+        area -= max(0.0, min(bx2, x2) - max(bx1, x1)) * max(0.0, min(by2, y2) - max(by1, y1))
+
+    inside = 0.0
+    court_units = {"inside": 0.0, "outside": 0.0}
+    for name, (master, x, y, _) in design["components"].items():
+        cell = macros.get(master)
+        if cell is None:
+            raise CheckError(f"{stage}: {name} has no LEF macro {master}")
+        if cell.is_block:
+            continue
+        within = x1 <= x + cell.width / 2 <= x2
+        if within:
+            inside += cell.width * cell.height
+        if re.match(r"u_(writer|drain\d|bank\d)\.", name):
+            court_units["inside" if within else "outside"] += cell.width * cell.height
+
+    density = 100 * inside / area
+    limit = float(settings["COURT_DENSITY_LIMIT"])
+    spill = 100 * court_units["outside"] / max(sum(court_units.values()), 1e-9)
+    print(f"bank court at {stage}: {x2 - x1:.2f} um wide, density {density:.1f}% ({inside:.0f} um2 of cells "
+          f"in {area:.0f} um2 of free rows), {spill:.0f}% of the writer, drain and bank cells outside it")
+    if density > limit:
+        failures.append(f"bank court density {density:.1f}% at {stage} is above {limit}%")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--global-def", required=True, help="DEF after global placement")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--floorplan", required=True, help="values written by flow/floorplan.py")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
@@ -342,6 +387,8 @@ def main():
     check_pins(design, failures)
     check_macros(design, settings, floorplan, macros, failures)
     check_chains(design, settings, macros, args.chains, failures)
+    check_court(parse_def(args.global_def), settings, macros, "global placement", failures)
+    check_court(design, settings, macros, "detailed placement", failures)
 
     for failure in failures:
         print(f"FAIL: {failure}")
