@@ -18,6 +18,36 @@ global_route -start_incremental
 set touched_nets {}
 set edited_cells {}
 
+# HOLD
+# Repair before the tree used estimated wires, and the routed wires take a few
+# picoseconds of hold from some paths at the fast corner. The routed design is
+# extracted, each corner reads the parasitics, and hold is repaired to the
+# flow's margin again.
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  lappend edited_cells [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched_nets} {
+      lappend touched_nets $net
+    }
+  }
+}
+
 # PLACEMENT
 # Cells that the edits left alone are locked, so that only new and resized
 # cells move.
