@@ -199,8 +199,15 @@ final-checks: finish
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) ; status=$$?; $(MAKE) --no-print-directory final-checks || status=1; exit $$status
+# A release run fails on any open item. The hand-off views are built first, since the
+# sign-off run holds the committed ones equal to them, and checked last.
+SIGNOFF_FLAGS ?= --release
+
+signoff: finish views handoff-abstract
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 ci:
 	@passed=0; failed=0; \
@@ -246,10 +253,27 @@ HANDOFF_SESSION = DESIGN_NAME=uakari_crw HANDOFF_ODB=$(FINAL_ODB) \
 # $(call handoff_log,NAME): the session's log, shown in part if it fails
 handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
-.PHONY: handoff-timing handoff-abstract handoff
+# The models against flat timing, one corner a session, with one thread each.
+MODEL_CHECK = $(PYTHON) scripts/check_models.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --netlist $(FINAL_NETLIST) \
+	$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBERTY_$(corner))) \
+	--sta "sta -threads 1" --jobs $(NUM_CORES) --work $(HANDOFF_WORK)/models
+
+# A top with only the macro, placed in each mirrored orientation and routed to
+# ports on its edges, from the kit's LEFs, the macro's LEF and its slow model.
+TRIAL_ORIENTATIONS = R0 MX MY R180
+TRIAL_SESSION = TRIAL_TECH_LEF=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	TRIAL_CELL_LEFS="$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef)" \
+	TRIAL_MACRO_LEF=$(HANDOFF)/uakari_crw.lef TRIAL_LIBERTY=$(HANDOFF)/uakari_crw_slow.lib \
+	TRIAL_NETLIST=$(HANDOFF_WORK)/trial/trial_top.v TRIAL_TOP=trial_top TRIAL_INSTANCE=u_block \
+	TRIAL_SITE=asap7sc7p5t TRIAL_TRACKS=$(ASAP7)/openRoad/make_tracks.tcl TRIAL_MARGIN=20 \
+	TRIAL_PIN_LAYER_H=M4 TRIAL_PIN_LAYER_V=M5 TRIAL_ROUTING_LAYERS=M2-M7 \
+	$(PNR_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
+
+.PHONY: handoff-timing handoff-abstract handoff-models handoff-trial handoff
 
 handoff-timing: finish
 	@$(STAGE) handoff-timing --input $(FINAL_ODB) --input $(RESULTS)/6_final.sdc --input flow/timing_model.tcl --input flow/corners.tcl \
+		--input flow/view_header.tcl \
 		$(FLOW_VALUES) --value '$(HANDOFF_CORNERS)' $(foreach file,$(HANDOFF_TIMING),--output $(file)) \
 		--command 'mkdir -p $(HANDOFF) $(HANDOFF_WORK) && rm -f $(HANDOFF_TIMING) \
 			&& grep -v "^set_driving_cell .*-library " $(RESULTS)/6_final.sdc > $(HANDOFF_WORK)/model.sdc \
@@ -260,7 +284,8 @@ handoff-timing: finish
 
 handoff-abstract: handoff-timing
 	@$(STAGE) handoff-abstract --input $(FINAL_ODB) --input $(HANDOFF)/uakari_crw_slow.spef \
-		--input flow/mode_sdc.tcl --input flow/abstract_lef.tcl --input flow/corners.tcl $(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
+		--input flow/mode_sdc.tcl --input flow/abstract_lef.tcl --input flow/view_header.tcl --input flow/corners.tcl \
+		$(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
 		$(FLOW_VALUES) $(foreach file,$(HANDOFF_ABSTRACT),--output $(file)) \
 		--command 'rm -f $(HANDOFF_ABSTRACT) \
 			&& HANDOFF_LEF=$(HANDOFF)/uakari_crw.lef $(HANDOFF_SESSION) flow/abstract_lef.tcl $(call handoff_log,abstract_lef) \
@@ -269,7 +294,31 @@ handoff-abstract: handoff-timing
 				HANDOFF_MODE_SDC=constraints/uakari_crw_$$mode.sdc HANDOFF_SDC=$(HANDOFF)/uakari_crw_$$mode.sdc \
 				$(HANDOFF_SESSION) flow/mode_sdc.tcl $(call handoff_log,sdc_$$mode); done'
 
-handoff: handoff-abstract
+handoff-models: handoff-abstract
+	@$(STAGE) handoff-models $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) --input $(FINAL_NETLIST) \
+		--input scripts/check_models.py --input scripts/top_wrapper.py --input rtl/uakari_crw.sv \
+		--value '$(HANDOFF_CORNERS)' --value '$(FLOW_HOME)' --output $(HANDOFF_WORK)/models.rpt \
+		--command 'rm -f $(HANDOFF_WORK)/models.rpt && $(MODEL_CHECK) --report $(HANDOFF_WORK)/models.rpt'
+
+handoff-trial: handoff-abstract
+	@$(STAGE) handoff-trial --input $(HANDOFF)/uakari_crw.lef --input $(HANDOFF)/uakari_crw_slow.lib \
+		--input flow/top_trial.tcl --input scripts/top_wrapper.py --input rtl/uakari_crw.sv \
+		--value '$(TRIAL_ORIENTATIONS)' $(FLOW_VALUES) --output $(HANDOFF_WORK)/trial.rpt \
+		--command 'rm -rf $(HANDOFF_WORK)/trial.rpt $(HANDOFF_WORK)/trial && mkdir -p $(HANDOFF_WORK)/trial \
+			&& $(PYTHON) scripts/top_wrapper.py --rtl rtl/uakari_crw.sv --top uakari_crw --wrapper trial_top \
+				--output $(HANDOFF_WORK)/trial/trial_top.v \
+			&& failed=0; for orientation in $(TRIAL_ORIENTATIONS); do \
+				TRIAL_ORIENTATION=$$orientation TRIAL_DRC=$(HANDOFF_WORK)/trial/drc_$$orientation.rpt \
+				TRIAL_VERDICT=$(HANDOFF_WORK)/trial/verdict_$$orientation $(TRIAL_SESSION) flow/top_trial.tcl \
+				> $(HANDOFF_WORK)/trial/$$orientation.log 2>&1; \
+				if [ "$$(head -1 $(HANDOFF_WORK)/trial/verdict_$$orientation 2>/dev/null)" = pass ]; then \
+					tail -1 $(HANDOFF_WORK)/trial/verdict_$$orientation; \
+				else echo "top trial $$orientation: failed, see $(HANDOFF_WORK)/trial/$$orientation.log"; \
+					tail -n +2 $(HANDOFF_WORK)/trial/verdict_$$orientation 2>/dev/null | head -10; failed=1; fi; \
+			done; test $$failed = 0 && grep -h "^strap " $(HANDOFF_WORK)/trial/R0.log > $(HANDOFF_WORK)/trial.rpt \
+			&& cat $(HANDOFF_WORK)/trial/verdict_* | grep -v "^pass" >> $(HANDOFF_WORK)/trial.rpt'
+
+handoff: handoff-models handoff-trial
 	@$(STAGE) handoff --input $(FINAL_GDS) --input $(FINAL_NETLIST) --input $(FINAL_DEF) $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) \
 		--input scripts/check_handoff.py --input scripts/check_floorplan.py --input scripts/gate_level.py --input flow/floorplan.py \
 		--input rtl/uakari_crw.sv \

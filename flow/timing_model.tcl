@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] view_header.tcl]
 read_db $::env(HANDOFF_ODB)
 
 # PARASITICS
@@ -16,3 +17,4 @@ set_clock_latency -source 0 [all_clocks]
 
 # MODEL
 write_timing_model -scene $::env(CORNERS) -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(HANDOFF_LIBERTY)
+set_view_header $::env(HANDOFF_LIBERTY) "/*" "*/" "make handoff generates this file from the routed layout (flow/timing_model.tcl)."

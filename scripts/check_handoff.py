@@ -9,34 +9,21 @@ from pathlib import Path
 
 from check_floorplan import CheckError, check_pins, read_lef
 from gate_level import Netlist, NetlistError
+from top_wrapper import WrapperError, port_declarations
 
 CLOCKS = ("clk", "reg_clk")
 SUPPLY_LAYERS = {"M8", "M9"}
-RTL_PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)")
 PORT_ARCS = {"input": ("setup_rising", "hold_rising"), "output": ("rising_edge",)}
 
 
 def rtl_ports(path, top):
     """Port bits of the top module and their directions, from its ANSI header."""
     ports = {}
-    inside = False
-    for line in Path(path).read_text().splitlines():
-        if re.match(rf"\s*module\s+{top}\b", line):
-            inside = True
-        elif inside and re.match(r"\s*\)\s*;", line):
-            break
-        elif inside:
-            match = RTL_PORT.match(line)
-            if not match:
-                continue
-            direction, high, low, name = match.groups()
-            if high is None:
-                ports[name] = direction
-            else:
-                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                    ports[f"{name}[{bit}]"] = direction
-    if not ports:
-        raise CheckError(f"{path}: no ports of module {top}")
+    for direction, high, low, name in port_declarations(path, top):
+        if high is None:
+            ports[name] = direction
+        else:
+            ports.update({f"{name}[{bit}]": direction for bit in range(min(high, low), max(high, low) + 1)})
     return ports
 
 
@@ -345,7 +332,7 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, CheckError, NetlistError) as error:
+    except (OSError, ValueError, CheckError, NetlistError, WrapperError) as error:
         print(f"FAIL: {error}")
         print("hand-off check: FAILED")
         sys.exit(1)

@@ -31,6 +31,16 @@ name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 lib = { typical = "build/views/fakeram_256x64.lib" }
 
+# HAND-OFF VIEWS
+# The committed views must equal the ones that make handoff builds from the layout.
+[[rebuilt]]
+committed = "views/uakari_crw.lef"
+built = "build/handoff/uakari_crw.lef"
+
+[[rebuilt]]
+committed = "views/uakari_crw_*.lib"
+built = "build/handoff/uakari_crw_*.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
