@@ -328,3 +328,54 @@ handoff: handoff-models handoff-trial
 				--modes $(MODES) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBERTY_$(corner))) \
 				--sta "sta -threads $(NUM_CORES)" \
 				--work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.rpt'
+
+# PATH CLASSES
+# Worst path of each path class, setup at SS and hold at FF in mode func, timed
+# as sign-off times it. The parasitics are the sign-off run's where that run
+# is newer than the layout, and the layout's own extraction otherwise.
+PATH_CLASSES_TCL ?= scripts/path_classes.tcl
+PATH_CLASSES_WORK = $(BUILD_DIR)/path_classes
+PATH_CLASSES_REPORT = $(BUILD_DIR)/path_classes.rpt
+SIGNOFF_SPEF ?= $(BUILD_DIR)/signoff/uakari_crw/parasitics
+path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(FINAL_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(RESULTS)/6_final.spef)
+PATH_CLASSES_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF)/$(macro).lef)
+
+# The kit's clock gates put a when condition on their falling CLK to GCLK arc.
+# Sign-off reads the sequential views without it, so the copies here do too.
+GATE_CONDITION = when : "(ENA) + (!ENA \* SE)";
+path_classes_liberty = $(foreach library,$(filter-out $(SRAM_LIBERTY),$(call corner_liberty,$(1))), \
+	$(if $(findstring _SEQ_,$(library)),$(PATH_CLASSES_WORK)/liberty/$(notdir $(library:.gz=)),$(library))) \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lib)
+
+# $(call path_classes_session,CORNER,DELAY): one corner's rows and full paths in the work folder
+path_classes_session = for library in $(filter %.lib,$(filter $(PATH_CLASSES_WORK)/liberty/%,$(call path_classes_liberty,$(1)))); do \
+		kit=$(ASAP7)/lib/NLDM/$$(basename $$library); \
+		grep -q '$(GATE_CONDITION)' $$kit || { echo "path classes: no clock-gate condition in $$kit"; exit 1; }; \
+		{ echo "/* Written by make path-classes: $$kit without the clock-gate condition */"; \
+			sed 's/$(GATE_CONDITION)//' $$kit; } > $$library; \
+	done && PATHS_CORNER=$(1) PATHS_DELAY=$(2) PATHS_LEF="$(PATH_CLASSES_LEF)" PATHS_LIBERTY="$(call path_classes_liberty,$(1))" \
+	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(call path_classes_spef,$(1)) PATHS_SDC=constraints/uakari_crw_func.sdc \
+	PATHS_ROWS=$(PATH_CLASSES_WORK)/$(1).rows PATHS_DETAIL=$(PATH_CLASSES_WORK)/$(1).paths \
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PATH_CLASSES_TCL) > $(PATH_CLASSES_WORK)/$(1).log 2>&1 \
+	|| { grep -h 'PATH CLASSES FAIL\|ERROR' $(PATH_CLASSES_WORK)/$(1).log; echo "path classes: $(1) failed, see $(PATH_CLASSES_WORK)/$(1).log"; exit 1; }
+
+.PHONY: path-classes
+
+path-classes: finish views
+	@rm -f $(PATH_CLASSES_REPORT) && mkdir -p $(PATH_CLASSES_WORK)/liberty
+	@$(call path_classes_session,SS,max)
+	@$(call path_classes_session,FF,min)
+	@{ echo "# Written by make path-classes (scripts/path_classes.tcl), mode func, from $(FINAL_DEF)"; \
+		echo "# with parasitics $(call path_classes_spef,SS) and $(call path_classes_spef,FF)"; \
+		echo "# Stages are the cell outputs on the data path, the launch included. 7a and 7b have no hold check."; \
+		echo; \
+		printf "%-9s %-6s %-5s %8s %6s  %s\n" class corner check "slack ps" stages "start -> end"; \
+		cat $(PATH_CLASSES_WORK)/SS.rows $(PATH_CLASSES_WORK)/FF.rows \
+			| awk -F '\t' '!/^#/ { printf "%-9s %-6s %-5s %8s %6s  %s\n", $$1, $$2, $$3, $$4, $$5, $$6 }'; \
+		echo; \
+		echo "Modules passed, slowest cell and slowest wire (ps)"; \
+		cat $(PATH_CLASSES_WORK)/SS.rows $(PATH_CLASSES_WORK)/FF.rows \
+			| awk -F '\t' '!/^#/ { printf "%-9s %-6s %s\n                 cell %s, wire %s\n", $$1, $$2, $$7, $$8, $$9 }'; \
+	} > $(PATH_CLASSES_REPORT)
+	@cat $(PATH_CLASSES_REPORT)
