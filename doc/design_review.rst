@@ -92,6 +92,11 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Low
      - The RTL already used ``drn_rsp_ready`` at the output register's gate and pointers. The plan now exempts it from the pin-flop rule and budgets 416 ps for it, timed with the drain port's input delay.
      - Bench ready_toggle run, and sign-off timing of the paths from ``drn_rsp_ready``.
+   * - R17
+     - At 32 evaluators the court between the bank columns holds about 9,000 flops: the write buffers (4 x 16 x 70), the tile heads and counts (256 x 5), two drain lanes of about 1,300 and the bank read registers. As scan flops they take about 3,250 um2 before any logic, against the plan's 2,300 um2 of cells for the 48 um channel, whose hold and escape rooms take 1,440 of its 6,100 um2. The court's density was last measured on the one-lane, 12-deep design.
+     - High, until measured
+     - The plan now derives the court's cells from the RTL (4,900 um2 with logic). The floorplan check measures the court's density after global placement and bounds it to 67%. It is 64.5% on the final layout, with 43% of the court's cells outside it. A 64 um channel brought most of the writer into the court but cost the array rows, and sign-off setup fell from +26.6 to +23.9 ps at SS, so the inner column stays where it was.
+     - Floorplan check in CI (court density at global and detailed placement), ``runs/floorplan_closure.rst``, and the timing by path class in the final run record.
    * - R18
      - A scan shift can leave the register port's request to the core set, with the operation registers holding an ``ORIGIN`` write. With both resets asserted together and released after their two-cycle minimum, the core leaves reset before the port's cleared request has crossed to it and writes ``ORIGIN`` with the shifted data, two ``clk`` edges after the first edge that samples ``rst_n`` high.
      - Medium

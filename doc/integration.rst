@@ -6,38 +6,108 @@ Uakari-CRW is delivered as one flat hard macro, placed once in each of the GPU's
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into ``build/handoff/``:
+``make handoff`` builds the views from the routed layout into ``build/handoff/`` and checks them. The LEF and the three Liberty models of the released layout are also committed in ``views/``, and the sign-off run fails when a committed view differs from the one just built. Each view starts with a comment that says that ``make handoff`` generates it. The figures below are from the release run (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 40 34
 
    * - View
      - Contents
-   * - GDS
+     - Checked by
+   * - ``uakari_crw.gds``
      - The routed macro with its fill, merged with the kit's cell layouts
-   * - LEF
-     - Size, pins, obstructions over the whole die on M1 to M9, and the M8 and M9 power straps as pins
-   * - Liberty
-     - Timing models at the slow, typical and fast corners, each written with one corner loaded
-   * - Netlist
+     - One top cell, outline equal to the die
+   * - ``uakari_crw.lef``
+     - Size, signal pins on M4 and M5, the M8 and M9 supply straps as pins, obstructions on M1 to M7 over the whole die
+     - Pins against the RTL ports and die edges, and the top-level trial
+   * - ``uakari_crw_slow.lib``, ``uakari_crw_typ.lib``, ``uakari_crw_fast.lib``
+     - Timing models, each written with one corner loaded
+     - Pins and arcs against the RTL ports, the trial, and flat timing at each corner
+   * - ``uakari_crw.v``
      - The final Verilog netlist, with scan stitched
-   * - SPEF
+     - Ports against the RTL
+   * - ``uakari_crw_slow.spef`` and the typical and fast ones
      - Parasitics of the final layout per corner
-   * - SDC
-     - The ``func`` and ``shift`` mode constraints
+     - Read on the final netlist, every loaded driver annotated
+   * - ``uakari_crw_func.sdc``, ``uakari_crw_shift.sdc``
+     - The mode constraints
+     - Read on the final netlist
 
-Figures that rest on the SRAMs are estimates, because the kit's SRAM views are abstract and typical only.
+The LEF carries no antenna figures, because the ASAP7 kit has no antenna rules.
+
+Abstract
+--------
+
+The block routes its signals on M2 to M7 and uses M8 and M9 only for the supply straps and the vias between them. The LEF generator reads this from the layout's wires, obstructs every routing layer up to the highest signal layer over the whole die, and leaves the layers above it without an obstruction. The straps on M8 and M9 are pins of ``VDD`` and ``VSS``, so the top can lay its own straps on them and route or strap over the macro between them. The cut layers have no obstruction. Below M8 the metal around them is blocked, and the macro's only V8 cuts lie where two straps of one net cross, inside its pins.
+
+Signal pins sit on the kit's routing tracks (M4 at 0.012 um plus a multiple of 0.048 um in y, M5 the same in x), counted from the macro's origin.
+
+Supply straps
+-------------
+
+Positions are strap centres from the die's lower-left corner in the unmirrored placement (N). Every strap is 1.6 um wide, each net repeats at a pitch of 21.6 um, and the two nets alternate at half that pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 22 22 22
+
+   * - Layer
+     - Direction
+     - Net
+     - First centre
+     - Last centre
+     - Extent along the strap
+   * - M8
+     - horizontal
+     - ``VSS``
+     - y = 5.08 um
+     - y = 113.08 um (6 straps)
+     - x = 1.08 to 192.51 um
+   * - M8
+     - horizontal
+     - ``VDD``
+     - y = 15.88 um
+     - y = 123.88 um (6 straps)
+     - x = 1.08 to 192.51 um
+   * - M9
+     - vertical
+     - ``VSS``
+     - x = 5.08 um
+     - x = 177.88 um (9 straps)
+     - y = 1.071 to 127.989 um
+   * - M9
+     - vertical
+     - ``VDD``
+     - x = 15.88 um
+     - x = 188.68 um (9 straps)
+     - y = 1.071 to 127.989 um
+
+Because the nets alternate every 10.8 um, a mirrored copy keeps the same pattern and only shifts it. Mirrored about the y axis (FN), the first M9 centres from the placed macro's lower-left corner are 4.91 um for ``VDD`` and 15.71 um for ``VSS``. Mirrored about the x axis (FS), the first M8 centres are 5.18 um for ``VDD`` and 15.98 um for ``VSS``, and S takes both. One regular top grid of alternating straps at 10.8 um therefore serves every orientation, with each copy's origin placed so that its straps fall on the grid. For a top grid with ``VSS`` at g + 21.6 k, an N or FS copy needs its x origin at g - 5.08 and an FN or S copy at g - 15.71 (modulo 21.6 um), and the same in y with 5.08 for N and FN and 15.98 for FS and S.
+
+Top-level trial
+---------------
+
+The hand-off check builds a top with only the macro, from the kit's technology and cell LEFs, the macro's LEF and its slow model, once for each of N, FN, FS and S. The macro is placed 20 um inside the top's outline, with place_macro to put its pins on track. The trial then checks that:
+
+* every LEF pin is a Liberty pin of the same direction and a port of the netlist, and every port of the top reaches the macro;
+* every signal pin lies on a routing track of its layer;
+* the top's M8 and M9 straps of each net, laid on the macro's pitch across the whole top, cover every supply pin shape and cross no obstruction and no pin of the other net;
+* every signal net, routed from the macro's pin to a port on the top's edge on M2 to M7, is joined from pin to port and detailed routing ends with no violation.
+
+With the current LEF every orientation passes, with 580 nets routed and no violation. With the earlier LEF, which obstructed M8 and M9 over the die, the trial fails on the straps that cross the obstruction, and the router reports 30 violations where the straps lie over it.
 
 Placement and pins
 ------------------
 
-The macro is a rectangle of 1.5:1. The setup stream (``tri_``) enters on the west edge, the drain port (``drn_``, two lanes of 86 pins each) leaves on the east edge, and the register port, both clocks, ``rst_n`` and the scan ports are on the south edge. Signal pins are on M4 and M5. The setup unit should abut the west edge and the fine rasterizer sits across the raster engine, as the port budgets below assume. Rotating the macro by 90 degrees would put its SRAMs' M4 pins across the tracks, so only mirrored placements are allowed.
+The macro is a rectangle of 1.5:1. The setup stream (``tri_``) enters on the west edge, the drain port (``drn_``, two lanes of 86 pins each) leaves on the east edge, and the register port, both clocks, ``rst_n`` and the scan ports are on the south edge. Signal pins are on M4 and M5. The setup unit should abut the west edge and the fine rasterizer sits across the raster engine, as the port budgets below assume. Rotating the macro by 90 degrees would put its SRAMs' M4 pins across the tracks, so only the mirrored placements N, FN, FS and S are allowed.
+
+The SRAMs are the kit's abstract views, with a typical-only timing view, no transistor layout and power set by the plan (3.0 mW for the 64x256, 2.0 mW for each 256x64, 0.5 mW for each 64x28). Every figure that rests on them is an estimate: the SRAM access paths inside the macro, the clock-tree latencies at SS and FF, power, and static IR drop.
 
 Power
 -----
 
-The block's supply pins are the M8 and M9 straps of VDD and VSS, which the top's grid must join over their whole length. Signals inside the macro use M1 to M7 only, but the LEF obstructs M8 and M9 too, so the top routes no signal over the macro. The static IR drop inside the macro stays within 3% of the supply with the SRAMs at their stated powers (3.0 mW for the 64x256, 2.0 mW for each 256x64, 0.5 mW for each 64x28). That 3% is this level's share, and the top's own drop comes on top of it.
+The block's supply pins are the M8 and M9 straps of VDD and VSS (Supply straps above), which the top's grid must join over their whole length. Signals inside the macro use M1 to M7 only, and the LEF leaves M8 and M9 free between the straps, so the top can route or strap there. The static IR drop inside the macro stays within 3% of the supply with the SRAMs at their stated powers, and was 1.17% on VDD and 0.78% on VSS in the release run, fed from the M9 straps. That 3% is this level's share, and the top's own drop comes on top of it.
 
 Clocks and timing
 -----------------
@@ -82,11 +152,179 @@ Clocks and timing
      - 2.0 ns in ``shift``
      -
 
-Every input goes into a flop next to its pin and every output comes from one, except ``drn_rsp_ready``. Each of its two bits drives its lane's output-register clock gate and buffer pointers, with 416 ps inside the macro after the 445 ps budget. The Liberty models count the clock's insertion inside the macro (a mean arrival at the registers of 236 ps at SS, 173 ps at TT and 138 ps at FF for ``clk`` in ``runs/signoff_lanes.rst``), so the top's tree should balance against the models' clock pin latency rather than against zero. The models already carry the 5% derates of the block's constraints, so the top should not derate the macro's arcs again. They leave out the bounds on the crossings between ``clk`` and ``reg_clk``, which lie inside the macro.
+Every output comes from a flop next to its pin. Most inputs go only into a flop next to their pin, but some also reach a clock-gate enable or the select of a pin flop's input, and the top should give these the budget of a short path into the macro, not that of a pin flop. The slacks are the worst path of each at SS (setup) and FF (hold) in the release run, timed with the port budgets (``runs/release_1_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Input
+     - First stage inside the macro
+     - Setup slack
+     - Hold slack
+   * - ``tri_data``, ``tri_*`` other than ``tri_valid``
+     - A 2:1 select into the head or skid register of the intake
+     -
+     -
+   * - ``tri_valid``
+     - The head and skid load selects, and the enables of the intake's head, skid and control clock gates
+     - +99.1 ps
+     - +69.0 ps
+   * - ``drn_req_valid[l]``
+     - Its pin flop, and with ``drn_req_ready`` the enable of lane l's tile-name clock gate
+     - +132.1 ps
+     - +51.9 ps
+   * - ``drn_req_tile``
+     - The tile-name register behind that gate
+     -
+     -
+   * - ``drn_rsp_ready[l]``
+     - Lane l's output-register clock gate, the buffer read pointer and count, and the output select, about 80 loads, with 416 ps inside the macro after the 445 ps budget
+     - +74.5 ps
+     - +20.0 ps
+   * - ``reg_rst_n``
+     - Its pin register, the enables of the register port's clock gates, and the synchronous clear of ``reg_ack`` and ``reg_rdata`` at the edge that samples it low
+     - +1,842.3 ps
+     - +87.2 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - Pin flops on ``reg_clk``
+     -
+     - +8.9 ps (``reg_wdata[19]``, the block's worst hold path)
+   * - ``rst_n``
+     - Its pin register only
+     -
+     -
+   * - ``scan_en``, ``scan_in``
+     - The scan enable of every scan flop and clock gate, and the first flop of each chain
+     -
+     -
+
+Clock insertion
+---------------
+
+The Liberty models count the clock's insertion inside the macro, so the top balances its tree against the models' clock pin latency rather than against zero. The latency of ``clk`` runs from the earliest register or SRAM clock pin to the latest as below, and the mean arrival at the registers is what the port budgets count from.
+
+.. list-table:: Clock insertion inside the macro, release run
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - Clock
+     - Corner
+     - Model latency, earliest
+     - Model latency, latest
+     - Mean at the registers
+   * - ``clk``
+     - SS
+     - 139.7 ps
+     - 247.5 ps
+     - 246.1 ps
+   * - ``clk``
+     - TT
+     - 106.0 ps
+     - 183.4 ps
+     - 179.4 ps
+   * - ``clk``
+     - FF
+     - 87.4 ps
+     - 148.2 ps
+     - 142.3 ps
+   * - ``reg_clk``
+     - SS
+     - 103.3 ps
+     - 125.9 ps
+     - 138.5 ps
+   * - ``reg_clk``
+     - TT
+     - 78.4 ps
+     - 91.7 ps
+     - 99.9 ps
+   * - ``reg_clk``
+     - FF
+     - 64.0 ps
+     - 73.1 ps
+     - 78.4 ps
+
+The model latencies are read at an ideal clock edge at the pin. The means come from the sign-off command's clock report, which also counts the driving cell that the block's constraints put on each clock port and the block's derates, so a mean can lie above the model's latest latency (``reg_clk``). The earliest ``clk`` latency is that of the store's SRAMs, which the tree clocks about 80 ps ahead of the registers, and the skew at the registers is 22.4 ps at SS. The latencies at SS and FF rest on the SRAMs' typical views and are estimates.
+
+Timing models
+-------------
+
+The setup and hold checks of the models already hold the 5% derates of the block's constraints. Their delay arcs (clock to output and the clock-tree latency) hold none, so the top must derate the macro instance's cell delays by the block's 1.05 late and 0.95 early, whatever it uses for its own cells. Without that, clock to output read 4.8% short at the late corner and 5% long at the early one (23.5 ps at SS on ``drn_rsp_entry[24]``).
+
+The hand-off check compares each model with flat timing of the same layout and its parasitics at that corner, one corner a session. Every port delay is set to zero against the port's clock, without uncertainty, and the derates above are applied in both. An input's setup is then the period less its setup slack and its hold is minus its hold slack, and an output's clock to output is its arrival. The scan ports are read in shift with ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1.
+
+A model that is optimistic (an earlier setup or hold requirement, or a later earliest output) can hide a miss at the top, so it may differ from flat timing by at most 5 ps, half the 10 ps hold margin that the block's repair keeps. A model that is pessimistic only costs the top margin, and may differ by up to 17.8 ps, 2% of the 888 ps period. On the released layout every optimistic difference is within 3.3 ps. The setup stream's setup is pessimistic by up to 11.7 ps at SS on some ``tri_data`` bits, against 3.6 ps on the layout before the store was turned. In the model the setup table at an ideal clock edge is larger than the flat path's requirement, and the cause inside the model writer was not found.
+
+.. list-table:: Largest difference from flat timing over the three corners, model less flat, on the released layout
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - Setup
+     - Hold
+     - Clock to output, latest and earliest
+   * - ``rst_n``
+     - +3.2 ps
+     - -2.3 ps
+     -
+   * - Setup stream (``tri_*``)
+     - +11.7 ps
+     - -0.5 ps
+     - -0.2 ps, -0.5 ps
+   * - Drain lane 0
+     - +0.3 ps
+     - -0.3 ps
+     - +0.5 ps, -0.4 ps
+   * - Drain lane 1
+     - +3.2 ps
+     - -3.3 ps
+     - +0.5 ps, -0.5 ps
+   * - ``drn_rsp_ready``
+     - +1.0 ps
+     - -0.3 ps
+     -
+   * - Register port (``reg_*``)
+     - +1.2 ps
+     - -1.1 ps
+     - +0.4 ps, -0.2 ps
+   * - Scan (``scan_in``, ``scan_out``)
+     - +2.5 ps
+     - -2.5 ps
+     - +0.5 ps, -0.6 ps
+
+The check traces the worst port of each interface at each corner, and none of those paths passes an SRAM. The SRAMs' typical-only views therefore set none of the port figures above, and enter the models only through figures of the whole macro, the minimum period of ``clk`` and the clock-tree latencies, which count as estimates at SS and FF.
+
+The models leave out the crossings between ``clk`` and ``reg_clk`` inside the macro. The block's constraints bound them (888 ps, no hold check) and its sign-off times them, so the top needs no exception for them.
+
+Drain rate
+----------
+
+Each lane answers one tile name with the tile's entries, one 64-bit entry a beat, and a name of a tile with no entries, or of the other lane's tile, takes one beat of its own, marked empty. The sustained rate of two entries a cycle with both lanes draining therefore needs the fine rasterizer to name tiles that hold entries, and the covered tiles to be spread evenly over the four banks. Each entry costs its bank one write and one read, so a bank that takes a share s of the entries bounds the rate at 1/(2s). Tile (tx, ty) is in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}, and lane l serves banks 2l and 2l + 1, that is the tiles with ty[0] ^ tx[1] = l. The interface note gives the exact condition.
 
 Resets and scan
 ---------------
 
 Both resets are active low and synchronous to their own clock. At power-up and after every scan shift, ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. A shift can leave a register write waiting in the register port. If both resets are asserted together for only their two-cycle minimum, the core leaves reset before the port's reset has reached it, carries the write out and overwrites ``ORIGIN``. At other times either reset can be applied alone.
 
-The macro has seventeen scan chains: chains 0 to 15 on ``clk`` and chain 16 on ``reg_clk``, each from ``scan_in[k]`` to ``scan_out[k]``. The flops have only an inverted output, so every chain inverts its data once per flop. The chain lengths are written with the layout (``scan_chains.tsv``).
+After a core reset, ``tri_ready`` and both lanes' ``drn_req_ready`` rise after the second ``clk`` edge that samples ``rst_n`` high, so the first triangle or tile name can be taken at the third. A tile named right after a core reset is answered with one empty beat. After a register reset, ``reg_req`` may rise in the first ``reg_clk`` cycle after ``reg_rst_n`` is high again, and ``reg_ack`` answers once any access that the reset abandoned has finished on the core side. The interface note gives the cycle-level rules.
+
+The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Both clocks shift at 5.0 ns with ``scan_en`` high, which also opens every clock gate. The flops have only an inverted output, so every chain inverts its data once per flop, and a chain of odd length delivers its data inverted. The lengths below are those of the released layout, whose chain file (``scan_chains.tsv``) the flow writes with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,011
+   * - 5, 10, 15
+     - ``clk``
+     - 1,012
+   * - 16
+     - ``reg_clk``
+     - 77
+
+The chains hold 16,256 flops in all. The scan shift simulation on the final netlist (``make scan-sim``) shifts a pattern through every chain and then checks the reset after the shift.

@@ -275,4 +275,43 @@ A second review of the plan showed that one drain lane held the sustained rate a
 Size
 ----
 
-Trial synthesis of the full RTL gave 37,631, 42,962 and 54,036 cells at 8, 16 and 32 evaluators (run record ``runs/trial_synthesis.rst``). The evaluator array came out at a third of its estimate and the intake at twice, so 32 is the value nearest the planned 50,000 cells, and ``EVALUATORS`` is 32. A block is then 8x4 tiles, two adjacent windows of one triangle, and each bank buffer takes up to eight entries a cycle and is 16 entries deep. A triangle whose box spans one window column still takes a whole block, so narrow triangles use half of the array. The second drain lane and the deeper buffers brought the synthesized design to 59,503 cells (``runs/signoff_lanes.rst``).
+Trial synthesis of the full RTL gave 37,631, 42,962 and 54,036 cells at 8, 16 and 32 evaluators (run record ``runs/trial_synthesis.rst``). The evaluator array came out at a third of its estimate and the intake at twice, so 32 is the value nearest the planned 50,000 cells, and ``EVALUATORS`` is 32. A block is then 8x4 tiles, two adjacent windows of one triangle, and each bank buffer takes up to eight entries a cycle and is 16 entries deep. A triangle whose box spans one window column still takes a whole block, so narrow triangles use half of the array. The requirements estimate about 50,000 placed cells. We keep ``EVALUATORS`` at 32, the setting nearest that estimate at trial synthesis, and neither pad nor cut the function, so the released layout is 45% above it. The measured sizes are below, with synthesis of the freeze commit 87a8ec5 run again beside the release (``runs/release_1_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Freeze (87a8ec5)
+     - Release
+     - Added
+   * - Drain (one lane, then two)
+     - 3,143
+     - 5,715
+     - +2,572
+   * - Queue writer (12-deep, then 16-deep buffers)
+     - 12,946
+     - 14,400
+     - +1,454
+   * - Queue banks
+     - 2,702
+     - 3,380
+     - +678
+   * - Cells that synthesis placed outside the units
+     - 1,547
+     - 2,437
+     - +890
+   * - Merge
+     - 1,309
+     - 1,145
+     - -164
+   * - Array, intake, stepper, registers, store and reset
+     - 32,389
+     - 32,433
+     - +44
+   * - Synthesized cells, SRAMs included
+     - 54,036
+     - 59,510
+     - +5,474
+
+The second drain lane and the deeper write buffers thus added about 5,500 cells, 10% of the design. The sign-off command counts 59,503 synthesized cells without the SRAMs, and 72,595 placed cells on the released layout. The 13,000 cells between the two are mostly taps, the clock tree, the repair buffers of placement and the 1,358 hold buffers of the ECO after routing.

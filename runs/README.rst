@@ -126,3 +126,53 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 71,841
      - 12,028
+   * - Store corner, bank court and hold after routing (floorplan_closure.rst)
+     - see record
+     - global route, and sign-off slack on three layouts
+     - +23.9 to +28.7 (sign-off, on the layouts carried to GDS)
+     -
+     - +3.1 to +8.9
+     - 0 to 8 edges one track over the reserve, 0 on the final layout; court density 64.5% at global placement (bound 67%)
+     - 0
+     -
+     -
+   * - Whole sign-off with ``--record`` and ``--release`` together (release_1_0.rst)
+     - 6a327ec
+     - failed: SIGNOFF ERROR, the command writes no record in a release run; own checks and hand-off check passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Hand-off check on the final layout before the models' bound was split (release_1_0.rst)
+     - layout of 03fa6eb, checks of 0fd0545 with one bound
+     - failed: 26 setup figures of ``tri_data`` pessimistic by 5.1 to 11.1 ps against a bound of 5 ps either way
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Whole sign-off with ``--record`` from a clean checkout (release_1_0.rst)
+     - 6a327ec
+     - sign-off, SIGNOFF PASS, own checks and hand-off check passed
+     - +28.7
+     - 0
+     - +8.9
+     - 0 edges over the reserve at global route; court density 64.5% at global placement
+     - 0
+     - 72,595
+     - 12,022
+   * - ``make ci`` from a clean checkout, empty home folder
+     - 6a327ec
+     - ci: 6 passed, 0 failed, 13 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -3,16 +3,17 @@ uakari_crw,bench_cycles,6842
 uakari_crw,bench_entries_per_cycle,2
 uakari_crw,bench_window_end_ns,5652.56
 uakari_crw,bench_window_start_ns,2010.88
-uakari_crw,cell_area_um2,12027.7
+uakari_crw,cell_area_um2,12021.8
 uakari_crw,core_area_um2,24292.5
 uakari_crw,die_area_um2,24984.7
+uakari_crw,die_aspect_ratio,1.5
 uakari_crw,excepted_endpoints,928
 uakari_crw,exceptions,6
-uakari_crw,hold_slack_ns,0.008613
+uakari_crw,hold_slack_ns,0.008886
 uakari_crw,max_delays_ns,0.888
 uakari_crw,period_ns,0.888
-uakari_crw,power_mw,37.3026
-uakari_crw,setup_slack_ns,0.023685
+uakari_crw,power_mw,36.8385
+uakari_crw,setup_slack_ns,0.02869
 uakari_crw,synth_cells,59503
 uakari_crw,timed_endpoints,67576
-uakari_crw,wire_length_um,418795
+uakari_crw,wire_length_um,436912
