@@ -176,3 +176,23 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make signoff`` with ``--release`` from a clean checkout (release_1_0.rst)
+     - 987ca7a
+     - sign-off, SIGNOFF PASS (record included), own checks and hand-off check passed
+     - +28.7
+     - 0
+     - +8.9
+     - 0 edges over the reserve at global route
+     - 0
+     - 72,595
+     - 12,022
+   * - ``make ci`` from a clean checkout, empty home folder
+     - 987ca7a
+     - ci: 6 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -

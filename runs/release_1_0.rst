@@ -155,4 +155,23 @@ The first hand-off check on this layout, with one bound of 5 ps either way for t
 Release run
 -----------
 
-To be run from a clean checkout of the release commit.
+``make signoff`` from a fresh clone of commit 987ca7a, the release commit, which adds only documents and ``runs/signoff.csv`` to 6a327ec. The layout was built again from the committed files and took 46 minutes with every check. Its figures equal those above, and every committed view equals the one rebuilt.
+
+::
+
+   signoff run signoff/uakari_crw.toml --release
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS uakari_crw: 30 passed; not applicable: frozen, antenna, levels, faults
+   final checks: 4 passed, 0 failed
+   model check: passed
+   orientation R0: 580 signal nets routed with 0 violations and 0 open, 0 macro pins off track, 0 supply pin
+                   shapes without a top strap (MX, MY and R180 the same)
+   hand-off check: passed
+
+CI (``make ci`` from a clean clone with an empty home folder) passed on the same commit with ``ci: 6 passed, 0 failed``.
+
+Not checked
+-----------
+
+The SRAMs have no transistor layout, so LVS and DRC take them as their LEF pins, and every figure that rests on them is an estimate. The top-level trial routes the macro's pins to the top's edge in each orientation but builds no top power grid with the top's own tools, only straps drawn at the LEF's pitch.
