@@ -1,7 +1,7 @@
 Uakari-CRW design review
 ========================
 
-The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end.
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,43 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Medium
      - The power-up order of R13 applies after every scan shift, and the interface and integration notes say so. The RTL is unchanged. A core that ignored a request it had not yet seen low would break the rule that an access meeting a core reset is carried out after it. Two RTL changes were considered and not taken. Holding the core's write until its reset holdoff has run out makes the joint two-cycle reset safe only while ``reg_clk`` is no slower than 4 ns, and letting the core see a synchronized copy of ``reg_rst_n`` adds a crossing. Neither removes the need for an order, because a write that meets a core reset alone must still be carried out.
      - Scan shift simulation (``make scan-sim``): a shift that loads the pending write, then the documented order, in which ``ORIGIN`` must keep its reset value, and both resets together, which shows the write. Four-state reset check (``make xprop``) from a shift of unknown data in the documented order at its minimum, with the core's origin register checked after every edge.
+   * - R19
+     - At power-up or after a scan shift the core's cancel synchronizer can hold a stale return and its request synchronizer a stale request. With ``clk`` at 100 ns and the 1.0 order, the port leaves reset after 8 ns, takes the stale return as its cancel coming back and clears the cancel before the core ever sees it. At the second core edge the core, whose reset has not yet taken effect, answers the stale request, and the port then answers the host's first ``ORIGIN`` read with that data while ``rst_n`` is still low.
+     - High
+     - The power-up and scan-exit order now also holds ``reg_rst_n`` low until ``rst_n`` has been low for four ``clk`` cycles and then for three more ``reg_clk`` cycles, so that the core is in reset and its synchronizers and the port's hold real values before the port leaves reset. The interface and integration notes give the order. The RTL cannot tell a stale return from a real one.
+     - Scan shift simulation (``make scan-sim``) with a stale return and acknowledge preset by the shift, in the documented order. Four-state reset check (``make xprop``) from unknown state in the documented order at its minimum, which fails with the 1.0 order.
+   * - R20
+     - The interface said that a write met by a core reset takes effect after it even when the core had carried it out before, but the plan never said how. At 0.888 ns a write carried out at edge W with ``rst_n`` sampled low at W+1 and W+2 looked as if it would be cleared and never repeated.
+     - High, text
+     - The plan now says that a core reset clears the core's record that the write was applied, so a write whose request the core still sees when its reset ends is applied again. The interface gives the outcome by the time ``reg_ack`` rises against edges m and n, with the window where either outcome can happen.
+     - Bench ``resets`` run: core resets swept across writes and reads at several core clock periods.
+   * - R21
+     - The plan said both that a register reset clears the register block and that the operation registers hold until the acknowledge falls. If a reset cleared or reloaded them while the core was carrying out an abandoned write, ``ORIGIN`` could take a mix of old and new bits.
+     - High, text
+     - The plan states that the operation registers have no reset and follow the pins only while the port is idle, which a cancel in progress prevents.
+     - Bench ``resets`` run: writes of data with every bit toggling abandoned in each phase, with ``ORIGIN`` read back as exactly the old or the new value.
+   * - R22
+     - The plan said that ``reg_ack`` follows the core's acknowledge. Read so, ``reg_ack`` would fall before a slow host dropped ``reg_req``, and the port would carry the same write out twice.
+     - High, text
+     - The plan states that ``reg_ack`` is a flop of the port, set for the port's own request and cleared only after ``reg_req`` is sampled low, and that a new access needs ``reg_ack`` low.
+     - Bench: hosts that drop ``reg_req`` several cycles after ``reg_ack``, in every run that makes register accesses.
+   * - R23
+     - The interface did not say whether ``reg_ack`` can rise, after a register reset, on an acknowledge that the core still holds for an access that was answered before the reset.
+     - Medium
+     - The interface states that ``reg_ack`` rises only for an access that the port started itself and stays low after a register reset until the core has answered the first access started after it.
+     - Bench ``resets`` run: register resets while the core's acknowledge is still high, at slow core clocks.
+   * - R24
+     - The rules for an access that meets a core reset were given by internal events (whether the core had answered), which the ports do not show, and the plan did not say which handshake flops the core reset leaves alone.
+     - Medium
+     - The interface names the snapshot, the core's acknowledge and both sides' synchronizers as outside the core reset and gives every outcome by the edge at which ``reg_ack`` rises against edges m and n.
+     - Bench ``resets`` run: core resets during accesses, checked against those windows.
+   * - R25
+     - The plan claimed that the core's synchronized request falls no later than one ``clk`` cycle after its synchronized cancel rises. With the two crossing paths resolving on different edges, it can take two.
+     - Low
+     - The plan now says two cycles and gives the margin that makes it safe: the return cannot fall until the port's clear has crossed back, at least two ``reg_clk`` and two ``clk`` cycles later.
+     - Reasoning only. The constraints bound both crossings to one core period of delay, which bounds their skew, and no simulation with separate path delays was run.
+   * - R26
+     - The interface gave about three ``clk`` and six ``reg_clk`` periods from a register reset to the next access and about four ``clk`` periods of extra access time at slow clocks. At 100 ns the cancel alone takes four to six ``clk`` periods, so a testbench timeout taken from the text would fire early.
+     - Low
+     - The interface gives upper bounds instead: ``reg_ack`` within four ``clk`` and five ``reg_clk`` periods of ``reg_req``, the next access within four of each after ``reg_ack``, and the first access after a register reset within six of each.
+     - Bench ``resets`` run at a core clock of 100 ns, whose timeouts follow the stated bounds.

@@ -237,7 +237,9 @@ A triangle whose box lies in one aligned block of 8x4 tiles (tx from 8i to 8i + 
 Register port
 -------------
 
-A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles, because it crosses to the core clock and back.
+A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles at the specified clocks, because it crosses to the core clock and back.
+
+The port carries each access to the core as a request, which the core acknowledges once it has carried the access out. The port drops the request when the acknowledge arrives and raises ``reg_ack`` at the same edge. It holds ``reg_ack`` until it samples ``reg_req`` low, and raises it only for an access that it started itself. The core drops its acknowledge once it has seen the request low, and the port starts the next access only after that acknowledge has fallen, so the core has always seen one access end before the next begins. From the edge that samples ``reg_req`` high, ``reg_ack`` rises within four ``clk`` and five ``reg_clk`` periods. After ``reg_ack`` rises, the port starts no access until the core's acknowledge has fallen, at most four ``clk`` and four ``reg_clk`` periods later. Every rule in this section and under Reset holds for any ``clk`` period of 888 ps or more against any ``reg_clk`` period of 4 ns or more.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -273,13 +275,15 @@ The tiles are spread over four queue banks, and tile (tx, ty) is in bank {ty[0] 
 Reset
 -----
 
-Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock. At power-up and after every scan shift both are asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. Until its own reset, the register port's request flop is unknown after power-up and holds shifted data after a shift. A core that left reset first could take it for an access and write ``ORIGIN`` with the data that the port holds. Asserting both resets together for only their two-cycle minimum is not enough, because the core then leaves reset a few ``clk`` cycles before the port's cleared request reaches it. At other times either reset can be applied alone.
+Both resets are synchronous to their own clock and must be held low for at least two cycles of that clock. At power-up and after every scan shift both go low together. ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles, and ``reg_rst_n`` must stay low until ``rst_n`` has been low for four ``clk`` cycles and then for three more ``reg_clk`` cycles. Until their resets, the handshake flops on both sides are unknown after power-up and hold shifted data after a shift. A core that left reset first could take the port's request flop for an access and write ``ORIGIN`` with the data that the port holds. A port that left reset before the core's synchronizers had passed its cleared request and its cancel could take a stale cancel return or acknowledge for a real one and answer the first access with data that the core never read. At other times either reset can be applied alone.
 
 A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline, the write buffers, every tile queue, the sequence number, the stall counters and ``ORIGIN``. Let edge m be the first ``clk`` edge that samples ``rst_n`` low. ``tri_ready`` and both lanes' ``drn_req_ready`` are low after edge m + 1, and both lanes' ``drn_rsp_valid`` is low after edge m + 2. A triangle or tile name accepted at edge m or m + 1 is discarded with the rest of the work in flight, and a response in progress is cut off without its last beat. Let edge n be the first edge that samples ``rst_n`` high again. ``tri_ready`` and ``drn_req_ready`` rise after edge n + 2, so the first transfer can happen at edge n + 3, and no port accepts a transfer while the logic behind it is in reset. A tile named right after a core reset returns an empty beat.
 
-A register access that meets a core reset waits, with ``reg_ack`` low, until the core has left reset, and is then carried out against the reset state. A write made that way takes effect after the reset. An access whose ``reg_ack`` was already high is finished, but a write that it made is cleared by the reset. For a write whose acknowledge is crossing back to ``reg_clk`` while the reset starts (about two ``reg_clk`` cycles), either outcome can happen.
+The core's read snapshot, its acknowledge and the synchronizers of both sides are outside the core reset. Let edges m and n be as above. A register access that meets a core reset is carried out, and ``reg_ack`` rises only once the core has answered it. An access whose request reaches the core while the core is in reset waits until edge n + 2 and is then carried out against the reset state. A read returns a value that the register held at some edge during the access, which may be the value from before the reset or its reset value. A write whose ``reg_ack`` rises before edge m is finished, and the reset clears what it wrote. A write whose ``reg_ack`` rises after edge n + 2 takes effect after the reset, also when the core had already carried it out before the reset. For a write whose ``reg_ack`` rises between the two, either outcome can happen.
 
-A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned, and a write abandoned so may or may not have reached the core. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends, and the block answers once any access abandoned by the reset has finished on the core side.
+A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and its result never depends on the abandoned one. A register reset that meets a core reset acts in the same way.
+
+Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cycles and then for a low acknowledge, which is enough only while the ``clk`` period is at most about 6 ns. With a slower ``clk`` the core could still acknowledge an access abandoned in its first cycle after that wait, and the next read returned the abandoned access's data. Release 1.0 also cleared the core's acknowledge at a core reset, which let the port start its next access before the core had seen the last one end. Release 1.1 added the cancel, lets the acknowledge fall only after the request, and holds the port's operation until the acknowledge has fallen.
 
 Scan
 ----

@@ -168,7 +168,11 @@ When the stall is high, every window-pipeline stage holds, from the stepper's wa
 Clocks and crossings
 --------------------
 
-``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer.
+``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer. ``reg_ack`` is a flop of the port. It rises when the synchronized acknowledge arrives for the port's own request, at the edge that drops the request, and falls once ``reg_req`` is sampled low. The operation registers have no reset. They follow the pins only while the port is idle, which needs the request, ``reg_ack``, the cancel below and the synchronized acknowledge all low, and they hold from the edge that starts an access until that acknowledge has fallen.
+
+The core's acknowledge falls only when the core sees the request low, and a core reset does not clear it, so a low acknowledge always means that the core has seen the last request end. The acknowledge and the flag that marks a write as applied run on the free clock beside the synchronizers, so that they settle from any start state once the request is seen low. A core reset clears the flag, so a write whose request the core still sees when its reset ends is applied again after it.
+
+A register reset drops the request at once, so the port cannot tell from the acknowledge whether the core ever saw an abandoned access. It therefore sets ``core_cancel``, which the core passes through a two-flop synchronizer beside the request one and returns as ``cancel_acknowledge``. Both left the port at the same ``reg_clk`` edge, and a synchronizer can take one cycle longer than the other, so the core's synchronized request is low no later than two ``clk`` cycles after its synchronized cancel rises. The port clears the cancel when it returns and starts nothing until the return has fallen again and the acknowledge is low. The return falls only after the port's clear has crossed to the core, at least two ``reg_clk`` and two ``clk`` cycles after the return rose, so by then any acknowledge of the abandoned access has risen and fallen. No step counts cycles of either clock, so the port is correct at every ratio of the two clocks. The one exception is power-up and scan exit, where the core's synchronizers may hold a stale return, and the reset order in the interface note covers it.
 
 The constraints bound every crossing with set_max_delay of one core period, with -ignore_clock_latency, and remove its hold check. Sign-off is flat, so the timing of this level is the timing of the whole macro and no partition views are needed.
 
@@ -179,12 +183,12 @@ The core reset is staged. The pin register of ``rst_n`` clears the port ready fl
 
 A core reset clears the store, contexts, pipeline, buffers, tile pointers, counters and the origin, and aborts a drain response in progress. A register access waits, without ``reg_ack``, until the core has left reset and answered.
 
-A register reset clears only the register block and abandons an access in progress. The core keeps running, and the origin and counters keep their values. A write abandoned that way may or may not have reached the core.
+A register reset clears only the register block and abandons an access in progress. The core keeps running, and the origin and counters keep their values. A write abandoned that way may or may not reach the core, and if it does, it does so before the next access. Release 1.0 waited a fixed three ``reg_clk`` cycles after a register reset instead of the cancel, which is safe only up to a core clock period of about 6 ns.
 
 Clock gating
 ------------
 
-Every register group is clocked through a ``crw_clock_gate``, whose enable is the reset or the group's load condition, and in the window pipeline the reset or (valid and not stall). A synchronous reset therefore reaches every flop, including those behind a closed gate. Each region has its own registered copy of the reset, as of the stall. With no triangles queued only the clock tree above the gates and a few control flops toggle, which is what the idle target of 15% of the sustained power needs.
+Every register group but the synchronizers and the core's two handshake flops is clocked through a ``crw_clock_gate``, whose enable is the reset or the group's load condition, and in the window pipeline the reset or (valid and not stall). A synchronous reset therefore reaches every flop, including those behind a closed gate. Each region has its own registered copy of the reset, as of the stall. With no triangles queued only the clock tree above the gates and a few control flops toggle, which is what the idle target of 15% of the sustained power needs.
 
 Clock tree
 ----------
@@ -194,7 +198,7 @@ The tree builder sees no SRAM clock pin. Each SRAM is hung afterwards on its own
 Scan
 ----
 
-The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required, in the power-up order, because the register port can hold a pending write from the shift (review rows R13 and R18).
+The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required, in the power-up order, because the register port can hold a pending write from the shift (review rows R13, R18 and R19).
 
 Floorplan
 ---------
@@ -262,7 +266,7 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * The sustained rate sits at its ceiling with no margin, and one cycle without a beat on either lane fails the run. The workload case and the same generator with two other seeds give 2.000 entries a cycle, but tiles spread over the region and not over the banks gave 1.948 to 1.975 (``runs/rate_e32.rst``).
 * The workload's drain stand-in names only tiles whose entries it knows of, from the triangles it sent, which a fine rasterizer can't do.
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. The sign-off command's own proof of such a mutant (bit 32 of the edge 0 sum in the evaluator at column 5, row 0) does not finish, and it counts as a survivor. ``make mutant-equiv`` synthesizes the RTL with that bit inverted and proves the netlist equal to that RTL and to the design's RTL, as ``make equiv`` does for the placed netlist, so the mutant is equivalent. With the sign bit inverted instead, the second proof fails.
-* The register port's recovery count after a register reset (``crw_regs``, ``recover``) matters only for a core clock slower than specified. The core can raise the acknowledge of an access abandoned in its first cycle up to two core cycles after the port's request falls. The full count samples the acknowledge three ``reg_clk`` cycles after that fall, so it holds for a core clock period of up to 6 ns. A mutant holding ``recover[1]`` at zero samples it one cycle after the fall, which holds only up to 2 ns. The ``resets`` run therefore ends with twelve reads abandoned in their first cycle at a core clock of 4.44 ns, each followed by a read of ``ORIGIN`` in the first cycle after the reset, and that mutant returns stale data for nine of them.
+* The register port's cancel after a register reset (``crw_regs``, ``core_cancel``) matters most for a core clock slower than specified, which the GPU uses in its power states. The ``resets`` run abandons reads and writes in every phase of the handshake at core clock periods from 0.888 ns to 100 ns, each followed by an access in the first cycle after the reset.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
 
 RTL freeze
