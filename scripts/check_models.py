@@ -310,7 +310,7 @@ def main():
         print(f"FAIL: {failure}")
     if len(failures) > 40:
         print(f"FAIL: {len(failures) - 40} more")
-    print("model check: " + ("FAILED" if failures else "passed"))
+    print("timing model check: " + ("FAILED" if failures else "passed"))
     if not failures and args.report:
         Path(args.report).write_text(text + "\n")
     return 1 if failures else 0
@@ -321,5 +321,5 @@ if __name__ == "__main__":
         sys.exit(main())
     except (OSError, ModelError, WrapperError) as error:
         print(f"FAIL: {error}")
-        print("model check: FAILED")
+        print("timing model check: FAILED")
         sys.exit(1)
