@@ -35,7 +35,7 @@ PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
-.PHONY: synth floorplan place picture final-picture check ci-place ci clean model function equiv mutant-equiv early views final-checks signoff cts grt route eco finish
+.PHONY: synth floorplan place picture final-picture check ci-place ci clean model function equiv mutant-equiv early views final-checks signoff eco-signoff cts grt route eco finish
 
 synth:
 	@$(STAGE) synth --list $(RTL_FILES) --input tools/synth.tcl --input tools/tools.mk \
@@ -182,31 +182,90 @@ mutant-equiv:
 early: place views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
-CI_STEPS = model function mutant-equiv ci-place equiv early
+CI_STEPS = model function eco-function mutant-equiv ci-place equiv early
+
+# FUNCTIONAL ECO OF RELEASE 1.1
+# The released RTL, bench and flow stay as they are. The patches in eco/ are applied to a
+# copy of the sources, whose synthesis gives the logic that the ECO puts into the routed
+# release 1.0 layout.
+ECO_SIGNOFF_CONFIG = signoff/uakari_crw_eco.toml
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = design.json $(wildcard rtl/* tb/* tests/*.py model/*.py)
+ECO_NETLIST = $(ECO_DIR)/synth/uakari_crw.v
+
+.PHONY: eco-source eco-synth eco-function
+
+eco-source:
+	@$(STAGE) eco-source $(foreach file,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_source.py,--input $(file)) \
+		--output $(ECO_DIR)/design.json --output $(ECO_DIR)/files.f \
+		--command 'mkdir -p $(ECO_DIR) && $(PYTHON) scripts/eco_source.py --out $(patsubst $(CURDIR)/%,%,$(ECO_DIR)) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+			> $(ECO_DIR)/source.log 2>&1 || { tail -20 $(ECO_DIR)/source.log; exit 1; }'
+
+eco-synth: eco-source
+	@$(STAGE) eco-synth --list $(ECO_DIR)/files.f --input tools/synth.tcl --input tools/tools.mk \
+		$(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
+		--value '$(SYNTH)' --output $(ECO_NETLIST) \
+		--command 'mkdir -p $(ECO_DIR)/synth && $(SYNTH) $(ECO_DIR)/synth $(ECO_DIR)/files.f 2> $(ECO_DIR)/synth/synth.log \
+			|| { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }; $(SLVT_SHARE) $(ECO_NETLIST)'
+
+# The ECO configuration's lock, design and bench checks on the patched copy.
+eco-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco_function
 
 # WHOLE SIGN-OFF
 # The own checks run on the final netlist, with the flow's extracted parasitics for power.
-FINAL_CHECKS = CHECK_NETLIST=$(FINAL_NETLIST) CHECK_CHAINS=$(SCAN_CHAIN_FILE) CHECK_DEF=$(FINAL_DEF) \
-	CHECK_SPEF=$(RESULTS)/6_final.spef
+# LAYOUT=eco takes them, and the hand-off views below, from the functional ECO's layout.
+LAYOUT ?= base
+ifeq ($(LAYOUT),eco)
+LAYOUT_DIR = $(ECO_DIR)
+LAYOUT_RESULTS = $(ECO_RESULTS)
+LAYOUT_STAGE = eco-finish
+LAYOUT_PREFIX = eco-
+LAYOUT_CHAINS = $(ECO_DIR)/scan_chains.tsv
+LAYOUT_BENCH_DIR = $(ECO_DIR)/src/tb
+else
+LAYOUT_DIR = $(BUILD_DIR)
+LAYOUT_RESULTS = $(RESULTS)
+LAYOUT_STAGE = finish
+LAYOUT_PREFIX =
+LAYOUT_CHAINS = $(SCAN_CHAIN_FILE)
+LAYOUT_BENCH_DIR = tb
+endif
+LAYOUT_NETLIST = $(LAYOUT_DIR)/uakari_crw.final.v
+LAYOUT_DEF = $(LAYOUT_DIR)/uakari_crw.final.def
+LAYOUT_GDS = $(LAYOUT_DIR)/uakari_crw.final.gds
+FINAL_CHECKS = CHECK_NETLIST=$(LAYOUT_NETLIST) CHECK_CHAINS=$(LAYOUT_CHAINS) CHECK_DEF=$(LAYOUT_DEF) \
+	CHECK_SPEF=$(LAYOUT_RESULTS)/6_final.spef CHECK_BENCH_DIR=$(LAYOUT_BENCH_DIR) CHECK_WORK=$(LAYOUT_DIR)/gate_checks
 
-final-checks: finish
+final-checks: $(LAYOUT_STAGE)
 	@passed=0; failed=0; \
 	for check in scan-sim xprop bounds power-ratio; do \
 		if $(MAKE) --no-print-directory $$check $(FINAL_CHECKS); then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "final check $$check failed"; fi; \
 	done; \
-	$(SLVT_SHARE) $(FINAL_DEF) || failed=$$((failed + 1)); \
+	$(SLVT_SHARE) $(LAYOUT_DEF) || failed=$$((failed + 1)); \
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# A release run fails on any open item. The hand-off views are built first, since the
-# sign-off run holds the committed ones equal to them, and checked last.
+# A release run fails on any open item. Release 1.0 is rebuilt and signed off first, then
+# the functional ECO of release 1.1 is signed off on its layout. Its hand-off views are
+# built first, since the sign-off run holds the committed ones equal to them, and
+# checked last.
 SIGNOFF_FLAGS ?= --release
+ECO_SIGNOFF_FLAGS ?= --release
 
-signoff: finish views handoff-abstract
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+eco-signoff: eco-finish views
+	$(MAKE) --no-print-directory LAYOUT=eco handoff-abstract; status=$$?; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco final-checks || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=eco handoff || status=1; \
 	exit $$status
 
 ci:
@@ -231,10 +290,10 @@ include scripts/checks.mk
 # several corners loaded every model gets the slow clock-to-output. The models
 # are written without the constraints' driving cells, which OpenROAD's
 # write_timing_model counts into every arc through the clock port.
-HANDOFF = $(BUILD_DIR)/handoff
-HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF = $(LAYOUT_DIR)/handoff
+HANDOFF_WORK = $(LAYOUT_DIR)/handoff_work
 HANDOFF_CORNERS = slow typ fast
-FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_ODB = $(LAYOUT_RESULTS)/6_final.odb
 HANDOFF_TIMING = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/uakari_crw_$(corner).lib $(HANDOFF)/uakari_crw_$(corner).spef)
 HANDOFF_ABSTRACT = $(HANDOFF)/uakari_crw.lef $(foreach mode,$(MODES),$(HANDOFF)/uakari_crw_$(mode).sdc)
 HANDOFF_COPIES = $(HANDOFF)/uakari_crw.gds $(HANDOFF)/uakari_crw.v
@@ -254,7 +313,7 @@ HANDOFF_SESSION = DESIGN_NAME=uakari_crw HANDOFF_ODB=$(FINAL_ODB) \
 handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
 # The models against flat timing, one corner a session, with one thread each.
-MODEL_CHECK = $(PYTHON) scripts/check_models.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --netlist $(FINAL_NETLIST) \
+MODEL_CHECK = $(PYTHON) scripts/check_models.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --netlist $(LAYOUT_NETLIST) \
 	$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBERTY_$(corner))) \
 	--sta "sta -threads 1" --jobs $(NUM_CORES) --work $(HANDOFF_WORK)/models
 
@@ -271,19 +330,19 @@ TRIAL_SESSION = TRIAL_TECH_LEF=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 
 .PHONY: handoff-timing handoff-abstract handoff-models handoff-trial handoff
 
-handoff-timing: finish
-	@$(STAGE) handoff-timing --input $(FINAL_ODB) --input $(RESULTS)/6_final.sdc --input flow/timing_model.tcl --input flow/corners.tcl \
+handoff-timing: $(LAYOUT_STAGE)
+	@$(STAGE) $(LAYOUT_PREFIX)handoff-timing --input $(FINAL_ODB) --input $(LAYOUT_RESULTS)/6_final.sdc --input flow/timing_model.tcl --input flow/corners.tcl \
 		--input flow/view_header.tcl \
 		$(FLOW_VALUES) --value '$(HANDOFF_CORNERS)' $(foreach file,$(HANDOFF_TIMING),--output $(file)) \
 		--command 'mkdir -p $(HANDOFF) $(HANDOFF_WORK) && rm -f $(HANDOFF_TIMING) \
-			&& grep -v "^set_driving_cell .*-library " $(RESULTS)/6_final.sdc > $(HANDOFF_WORK)/model.sdc \
+			&& grep -v "^set_driving_cell .*-library " $(LAYOUT_RESULTS)/6_final.sdc > $(HANDOFF_WORK)/model.sdc \
 			&& for corner in $(HANDOFF_CORNERS); do \
 				CORNERS=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/model.sdc HANDOFF_SPEF=$(HANDOFF)/uakari_crw_$$corner.spef \
 				HANDOFF_LIBERTY=$(HANDOFF)/uakari_crw_$$corner.lib $(HANDOFF_SESSION) flow/timing_model.tcl \
 				$(call handoff_log,timing_$$corner); done'
 
 handoff-abstract: handoff-timing
-	@$(STAGE) handoff-abstract --input $(FINAL_ODB) --input $(HANDOFF)/uakari_crw_slow.spef \
+	@$(STAGE) $(LAYOUT_PREFIX)handoff-abstract --input $(FINAL_ODB) --input $(HANDOFF)/uakari_crw_slow.spef \
 		--input flow/mode_sdc.tcl --input flow/abstract_lef.tcl --input flow/view_header.tcl --input flow/corners.tcl \
 		$(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
 		$(FLOW_VALUES) $(foreach file,$(HANDOFF_ABSTRACT),--output $(file)) \
@@ -295,13 +354,13 @@ handoff-abstract: handoff-timing
 				$(HANDOFF_SESSION) flow/mode_sdc.tcl $(call handoff_log,sdc_$$mode); done'
 
 handoff-models: handoff-abstract
-	@$(STAGE) handoff-models $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) --input $(FINAL_NETLIST) \
+	@$(STAGE) $(LAYOUT_PREFIX)handoff-models $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) --input $(LAYOUT_NETLIST) \
 		--input scripts/check_models.py --input scripts/top_wrapper.py --input rtl/uakari_crw.sv \
 		--value '$(HANDOFF_CORNERS)' --value '$(FLOW_HOME)' --output $(HANDOFF_WORK)/models.rpt \
 		--command 'rm -f $(HANDOFF_WORK)/models.rpt && $(MODEL_CHECK) --report $(HANDOFF_WORK)/models.rpt'
 
 handoff-trial: handoff-abstract
-	@$(STAGE) handoff-trial --input $(HANDOFF)/uakari_crw.lef --input $(HANDOFF)/uakari_crw_slow.lib \
+	@$(STAGE) $(LAYOUT_PREFIX)handoff-trial --input $(HANDOFF)/uakari_crw.lef --input $(HANDOFF)/uakari_crw_slow.lib \
 		--input flow/top_trial.tcl --input scripts/top_wrapper.py --input rtl/uakari_crw.sv \
 		--value '$(TRIAL_ORIENTATIONS)' $(FLOW_VALUES) --output $(HANDOFF_WORK)/trial.rpt \
 		--command 'rm -rf $(HANDOFF_WORK)/trial.rpt $(HANDOFF_WORK)/trial && mkdir -p $(HANDOFF_WORK)/trial \
@@ -319,12 +378,12 @@ handoff-trial: handoff-abstract
 			&& cat $(HANDOFF_WORK)/trial/verdict_* | grep -v "^pass" >> $(HANDOFF_WORK)/trial.rpt'
 
 handoff: handoff-models handoff-trial
-	@$(STAGE) handoff --input $(FINAL_GDS) --input $(FINAL_NETLIST) --input $(FINAL_DEF) $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) \
+	@$(STAGE) $(LAYOUT_PREFIX)handoff --input $(LAYOUT_GDS) --input $(LAYOUT_NETLIST) --input $(LAYOUT_DEF) $(foreach file,$(HANDOFF_TIMING) $(HANDOFF_ABSTRACT),--input $(file)) \
 		--input scripts/check_handoff.py --input scripts/check_floorplan.py --input scripts/gate_level.py --input flow/floorplan.py \
 		--input rtl/uakari_crw.sv \
 		$(foreach file,$(HANDOFF_COPIES) $(HANDOFF_WORK)/check.rpt,--output $(file)) \
-		--command 'rm -f $(HANDOFF_WORK)/check.rpt && cp $(FINAL_GDS) $(HANDOFF)/uakari_crw.gds && cp $(FINAL_NETLIST) $(HANDOFF)/uakari_crw.v \
-			&& $(PYTHON) scripts/check_handoff.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --def $(FINAL_DEF) \
+		--command 'rm -f $(HANDOFF_WORK)/check.rpt && cp $(LAYOUT_GDS) $(HANDOFF)/uakari_crw.gds && cp $(LAYOUT_NETLIST) $(HANDOFF)/uakari_crw.v \
+			&& $(PYTHON) scripts/check_handoff.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --def $(LAYOUT_DEF) \
 				--modes $(MODES) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBERTY_$(corner))) \
 				--sta "sta -threads $(NUM_CORES)" \
 				--work $(HANDOFF_WORK)/check --report $(HANDOFF_WORK)/check.rpt'

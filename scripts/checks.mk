@@ -11,7 +11,8 @@ CHECK_NETLIST ?= $(BUILD_DIR)/uakari_crw.placed.v
 CHECK_CHAINS ?= $(BUILD_DIR)/scan_chains.tsv
 CHECK_DEF ?= $(BUILD_DIR)/uakari_crw.placed.def
 CHECK_SPEF ?=
-CHECK_WORK = $(BUILD_DIR)/gate_checks
+CHECK_WORK ?= $(BUILD_DIR)/gate_checks
+CHECK_BENCH_DIR ?= tb
 
 # SIMULATION MODELS
 # The kit has RVT models only, and the scripts map the other flavours onto them.
@@ -33,7 +34,7 @@ IDLE_LIMIT ?= 15
 IDLE_RUN ?= +test=idle
 FULL_RUN ?= +test=workload
 
-CHECK_COMMON = --netlist $(CHECK_NETLIST) --models $(SIM_MODELS) --simulator '$(GATE_SIM)'
+CHECK_COMMON = --netlist $(CHECK_NETLIST) --bench-dir $(CHECK_BENCH_DIR) --models $(SIM_MODELS) --simulator '$(GATE_SIM)'
 
 .PHONY: scan-sim xprop bounds power-ratio
 

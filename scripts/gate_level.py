@@ -158,9 +158,9 @@ def simulation_files(netlist, work, models):
     return list(models) + [str(copy)]
 
 
-def simulate(simulator, files, top, log, plusargs=(), options=()):
+def simulate(simulator, files, top, log, plusargs=(), options=(), bench_dir=ROOT / "tb"):
     """One run of the gate-level simulator; returns the exit code and the lines that the run printed."""
-    command = shlex.split(simulator) + list(files) + ["--top", top, "--log", str(log), "--include", str(ROOT / "tb")]
+    command = shlex.split(simulator) + list(files) + ["--top", top, "--log", str(log), "--include", str(bench_dir)]
     command += list(options) + list(plusargs)
     Path(log).unlink(missing_ok=True)
     code = subprocess.run(command, cwd=ROOT).returncode

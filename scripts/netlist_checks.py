@@ -10,7 +10,7 @@ from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, flop_
                         origin_probe, simulate, simulation_files, verilog_name)
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "netlist_tb.sv"
+BENCH = "netlist_tb.sv"
 TOP = "netlist_tb"
 
 # NAME PATTERNS
@@ -111,7 +111,8 @@ def write_probes(netlist, path):
 
 def run(args, plusargs, name):
     work = Path(args.work)
-    return simulate(args.simulator, args.files, TOP, work / f"{name}.log", plusargs, ["--include", str(work)])
+    return simulate(args.simulator, args.files, TOP, work / f"{name}.log", plusargs, ["--include", str(work)],
+                    bench_dir=args.bench_dir)
 
 
 def xprop(args):
@@ -161,6 +162,7 @@ def main():
                                      "X propagation (xprop), or latency and stall hold (bounds).")
     parser.add_argument("check", choices=["xprop", "bounds"])
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bench-dir", type=Path, default=ROOT / "tb", help="folder of the testbenches")
     parser.add_argument("--work", required=True, help="folder for the simulation copy, probes and logs")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="gate-level simulation command")
@@ -170,7 +172,7 @@ def main():
     Path(args.work).mkdir(parents=True, exist_ok=True)
     args.netlist = Netlist(args.netlist)
     args.gates = write_probes(args.netlist, Path(args.work) / "netlist_probes.svh")
-    args.files = simulation_files(args.netlist, args.work, args.models) + [str(BENCH)]
+    args.files = simulation_files(args.netlist, args.work, args.models) + [str(args.bench_dir / BENCH)]
     failures, detail = xprop(args) if args.check == "xprop" else bounds(args)
     for failure in failures:
         print(f"FAIL: {failure}")

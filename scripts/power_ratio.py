@@ -13,7 +13,7 @@ from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, simul
                         simulation_files)
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "uakari_crw_tb.sv"
+BENCH = "uakari_crw_tb.sv"
 BENCH_TOP = "uakari_crw_tb"
 SCOPE = ["uakari_crw_tb", "dut"]
 POWER_SCRIPT = ROOT / "scripts" / "power.tcl"
@@ -102,7 +102,8 @@ def activity(args, netlist, files, name, plusargs):
     # unknown start (see the xprop check), so every cell register starts at a random value instead.
     work = Path(args.work)
     start_options = ["--random-start", str(args.seed)]
-    code, lines = simulate(args.simulator, files, BENCH_TOP, work / f"{name}.log", plusargs, start_options)
+    code, lines = simulate(args.simulator, files, BENCH_TOP, work / f"{name}.log", plusargs, start_options,
+                           bench_dir=args.bench_dir)
     if not bench_passed(code, lines):
         raise CheckError(f"{name} run: " + ("; ".join(bench_errors(lines)) or f"failed, see {work / name}.log"))
     start, end = window(lines, name)
@@ -110,7 +111,8 @@ def activity(args, netlist, files, name, plusargs):
     nets_file = work / f"{name}.nets.saif"
     options = start_options + ["--saif", str(nets_file), "--saif-scope", ".".join(SCOPE),
                                "--saif-from-ps", str(start), "--stop-ps", str(end)]
-    code, _ = simulate(args.simulator, files, BENCH_TOP, work / f"{name}_window.log", plusargs, options)
+    code, _ = simulate(args.simulator, files, BENCH_TOP, work / f"{name}_window.log", plusargs, options,
+                       bench_dir=args.bench_dir)
     if code != 0:
         raise CheckError(f"{name} window run failed, see {work / name}_window.log")
     pins_file = work / f"{name}.saif"
@@ -169,6 +171,7 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle and the workload run of the "
                                      "testbench on a netlist, over each run's measured window, and their ratio.")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bench-dir", type=Path, default=ROOT / "tb", help="folder of the testbenches")
     parser.add_argument("--def", dest="def_file", help="placed DEF, for parasitics estimated from placement")
     parser.add_argument("--spef", help="extracted parasitics of the netlist")
     parser.add_argument("--work", required=True)
@@ -190,7 +193,7 @@ def main():
 
     Path(args.work).mkdir(parents=True, exist_ok=True)
     netlist = Netlist(args.netlist)
-    files = simulation_files(netlist, args.work, args.models) + [str(BENCH)]
+    files = simulation_files(netlist, args.work, args.models) + [str(args.bench_dir / BENCH)]
     runs = {"idle": shlex.split(args.idle), "full": shlex.split(args.full)}
     saifs = {}
     durations = {}

@@ -11,7 +11,7 @@ from gate_level import (Netlist, NetlistError, bench_errors, bench_passed, origi
                         register_flops, simulate, simulation_files, verilog_name)
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "scan_shift_tb.sv"
+BENCH = "scan_shift_tb.sv"
 TOP = "scan_shift_tb"
 SCAN_FLOP = r"^SDF"
 
@@ -121,6 +121,7 @@ def main():
                                      "shift mode with a pending ORIGIN write in the register port and reset in "
                                      "the documented order and with both resets together.")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bench-dir", type=Path, default=ROOT / "tb", help="folder of the testbenches")
     parser.add_argument("--chains", required=True, help="chain file: chain, position, clock, instance")
     parser.add_argument("--work", required=True, help="folder for the simulation copy, include and log")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
@@ -133,12 +134,13 @@ def main():
     netlist = Netlist(args.netlist)
     check_structure(netlist, chains)
     write_chain_include(netlist, chains, work / "scan_chains.svh")
-    files = simulation_files(netlist, work, args.models) + [str(BENCH)]
+    files = simulation_files(netlist, work, args.models) + [str(args.bench_dir / BENCH)]
 
     failures = []
     for order, heading in EXIT_ORDERS.items():
         log = work / f"scan_shift_{order}.log"
-        code, lines = simulate(args.simulator, files, TOP, log, [f"+exit={order}"], ["--include", str(work)])
+        code, lines = simulate(args.simulator, files, TOP, log, [f"+exit={order}"], ["--include", str(work)],
+                               bench_dir=args.bench_dir)
         outcomes = [line for line in lines if line.startswith(heading)]
         for line in outcomes:
             print(f"  {line}")

@@ -1,75 +1,7 @@
-include = "signoff/uakari_crw.limits.toml"
+include = ["signoff/uakari_crw.limits.toml", "signoff/uakari_crw_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/uakari_crw.v"
 def = "build/uakari_crw.final.def"
 gds = "build/uakari_crw.final.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/uakari_crw_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/uakari_crw_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-lib = { typical = "build/views/fakeram7_64x256.lib" }
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.sv"]
-lib = { typical = "build/views/fakeram7_64x28.lib" }
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-lib = { typical = "build/views/fakeram_256x64.lib" }
-
-# HAND-OFF VIEWS
-# The committed views must equal the ones that make handoff builds from the layout.
-[[rebuilt]]
-committed = "views/uakari_crw.lef"
-built = "build/handoff/uakari_crw.lef"
-
-[[rebuilt]]
-committed = "views/uakari_crw_*.lib"
-built = "build/handoff/uakari_crw_*.lib"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
-
-# POWER
-# Each SRAM is modelled at exactly its specified power: the typical views
-# are the kit's with their power tables at zero (make views), and the
-# figures below are added per instance.
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 2.0, fakeram7_64x28 = 0.5 }
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.core_request", "u_core_regs.core_acknowledge"]
-reason = "the register port's four-phase request and the core's acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.op_data", "u_regs.op_write", "u_regs.op_address"]
-reason = "held by the register port from before its request rises until the acknowledge returns, and taken by the core only under the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_regs.core_read_data"]
-reason = "read snapshot held by the core from before its acknowledge rises until the request falls, and taken by the port only under the synchronized acknowledge"
