@@ -253,7 +253,7 @@ The setup and hold checks of the models already hold the 5% derates of the block
 
 The hand-off check compares each model with flat timing of the same layout and its parasitics at that corner, one corner a session. Every port delay is set to zero against the port's clock, without uncertainty, and the derates above are applied in both. An input's setup is then the period less its setup slack and its hold is minus its hold slack, and an output's clock to output is its arrival. The scan ports are read in shift with ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1.
 
-A model that is optimistic (an earlier setup or hold requirement, or a later earliest output) can hide a miss at the top, so it may differ from flat timing by at most 5 ps, half the 10 ps hold margin that the block's repair keeps. A model that is pessimistic only costs the top margin, and may differ by up to 17.8 ps, 2% of the 888 ps period. On the released layout every optimistic difference is within 3.3 ps. The setup stream's setup is pessimistic by up to 11.7 ps at SS on some ``tri_data`` bits, against 3.6 ps on the layout before the store was turned. In the model the setup table at an ideal clock edge is larger than the flat path's requirement, and the cause inside the model writer was not found.
+A model that is optimistic (an earlier setup or hold requirement, or a later earliest output) can hide a miss at the top, so it may differ from flat timing by at most 5 ps, half the 10 ps hold margin that the block's repair keeps. A model that is pessimistic only costs the top margin, and may differ by up to 17.8 ps, 2% of the 888 ps period. On the released layout every optimistic difference is within 3.3 ps. The setup stream's setup is pessimistic by up to 11.7 ps at SS on some ``tri_data`` bits. On 74 of them, synthesis drives inputs A2 and A3 of one AO32 gate in the intake from the same buffered port net. The timer in which the models are written takes two such inputs as switching together, which slows the gate's rising output by up to 11.3 ps at SS, and OpenSTA, which the hand-off check and the block's sign-off use, times each input alone. With that behaviour turned off in a scratch copy, the slow model of ``tri_data[186]`` matched flat timing within 0.2 ps, and every other term of the arc (clock insertion, table points, port slew) agreed within 0.6 ps. The models keep this margin, because two series transistors that turn on together are slower than the library's single-input arc.
 
 .. list-table:: Largest difference from flat timing over the three corners, model less flat, on the released layout
    :header-rows: 1
@@ -304,9 +304,9 @@ Each lane answers one tile name with the tile's entries, one 64-bit entry a beat
 Resets and scan
 ---------------
 
-Both resets are active low and synchronous to their own clock. At power-up and after every scan shift, ``rst_n`` must stay low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles. A shift can leave a register write waiting in the register port. If both resets are asserted together for only their two-cycle minimum, the core leaves reset before the port's reset has reached it, carries the write out and overwrites ``ORIGIN``. At other times either reset can be applied alone.
+Both resets are active low and synchronous to their own clock. At power-up and after every scan shift, both go low together, ``rst_n`` stays low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles, and ``reg_rst_n`` stays low until ``rst_n`` has been low for four ``clk`` cycles and then for three more ``reg_clk`` cycles. With ``clk`` at 888 ps that is four ``reg_clk`` cycles of ``reg_rst_n``, and with ``clk`` slowed to 100 ns it is about 412 ns. A shift or power-up leaves the handshake flops of both sides with any value. If the core left reset first, it could carry out a register write that the shift left in the port and overwrite ``ORIGIN``. If the port left reset before the core's synchronizers held real values, it could answer the first access with data that the core never read. Release 1.1 made this order stricter than release 1.0's, which held only the first rule. At other times either reset can be applied alone.
 
-After a core reset, ``tri_ready`` and both lanes' ``drn_req_ready`` rise after the second ``clk`` edge that samples ``rst_n`` high, so the first triangle or tile name can be taken at the third. A tile named right after a core reset is answered with one empty beat. After a register reset, ``reg_req`` may rise in the first ``reg_clk`` cycle after ``reg_rst_n`` is high again, and ``reg_ack`` answers once any access that the reset abandoned has finished on the core side. The interface note gives the cycle-level rules.
+After a core reset, ``tri_ready`` and both lanes' ``drn_req_ready`` rise after the second ``clk`` edge that samples ``rst_n`` high, so the first triangle or tile name can be taken at the third. A tile named right after a core reset is answered with one empty beat. After a register reset, ``reg_req`` may rise in the first ``reg_clk`` cycle after ``reg_rst_n`` is high again. The port first sends a cancel through the core clock and back, and then carries the access out, at any ratio of the two clock periods. The interface note gives the cycle-level rules and the bounds.
 
 The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Both clocks shift at 5.0 ns with ``scan_en`` high, which also opens every clock gate. The flops have only an inverted output, so every chain inverts its data once per flop, and a chain of odd length delivers its data inverted. The lengths below are those of the released layout, whose chain file (``scan_chains.tsv``) the flow writes with it.
 

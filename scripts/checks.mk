@@ -13,6 +13,7 @@ CHECK_DEF ?= $(BUILD_DIR)/uakari_crw.placed.def
 CHECK_SPEF ?=
 CHECK_WORK ?= $(BUILD_DIR)/gate_checks
 CHECK_BENCH_DIR ?= tb
+CHECK_SCAN_OPTIONS ?=
 
 # SIMULATION MODELS
 # The kit has RVT models only, and the scripts map the other flavours onto them.
@@ -39,7 +40,7 @@ CHECK_COMMON = --netlist $(CHECK_NETLIST) --bench-dir $(CHECK_BENCH_DIR) --model
 .PHONY: scan-sim xprop bounds power-ratio
 
 scan-sim:
-	@$(PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECK_COMMON) --chains $(CHECK_CHAINS) --work $(CHECK_WORK)/scan
+	@$(PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECK_COMMON) --chains $(CHECK_CHAINS) --work $(CHECK_WORK)/scan $(CHECK_SCAN_OPTIONS)
 
 xprop bounds:
 	@$(PYTHON) $(CHECKS_DIR)/netlist_checks.py $@ $(CHECK_COMMON) --work $(CHECK_WORK)/$@ \

@@ -34,11 +34,13 @@ FLOP = r"^(SDF|DFF)"
 # Reset orders: the register port out of reset before the core, and the core first, as the
 # functional testbench releases them, each reset held longer than two cycles of its clock. The
 # scan exit shifts unknown data and then gives the documented order at its minimum: both resets
-# for two cycles of reg_clk, rst_n released right after the second edge that samples reg_rst_n low.
+# low until four clk edges have sampled rst_n low and three more reg_clk edges have passed. The
+# stale handshake that this order clears matters most at a slow clk, so it also runs at 100 ns.
 RESET_ORDERS = {
     "register port first": ["+core_reset=24", "+register_reset=3"],
     "core first": ["+core_reset=4", "+register_reset=3"],
-    "scan exit": ["+shift=100", "+core_reset=0", "+register_reset=2"],
+    "scan exit": ["+shift=100", "+core_reset=0", "+register_reset=0"],
+    "scan exit at clk 100 ns": ["+shift=100", "+core_reset=0", "+register_reset=0", "+core_period=100"],
 }
 
 

@@ -26,11 +26,27 @@ PORT_FLOPS = [
     ("PORT_ACKNOWLEDGE_SYNC", "u_regs.u_acknowledge_sync.sync_out", None),
     ("PORT_RESET", "u_reset.reg_reset", None),
 ]
-# Reset orders after the shift, with the outcome line that the bench prints for each.
-EXIT_ORDERS = {
-    "documented": "scan exit, documented reset order:",
-    "together": "scan exit, both resets together",
-}
+# Core flops that the documented exit loads with a stale handshake: a dropped request in the first stage of the
+# request synchronizer, the acknowledge with read data that no access asked for, and a cancel return in its last
+# cycle. Release 1.0 has no cancel synchronizer.
+STALE_FLOPS = [
+    ("CORE_REQUEST_META", "u_core_regs.u_request_sync.meta", None),
+    ("CORE_REQUEST_SYNC", "u_core_regs.u_request_sync.sync_out", None),
+    ("CORE_ACKNOWLEDGE", "u_core_regs.core_acknowledge", None),
+    ("CORE_READ_DATA", "u_core_regs.core_read_data", 32),
+]
+CANCEL_FLOPS = [
+    ("CORE_CANCEL_META", "u_core_regs.u_cancel_sync.meta", None),
+    ("CORE_CANCEL_SYNC", "u_core_regs.u_cancel_sync.sync_out", None),
+]
+CANCEL_SYNCHRONIZER = r"^u_core_regs\.u_cancel_sync\."
+# Reset orders after the shift: name, bench arguments and the outcome line that the bench prints. The stricter
+# order after a shift is there for a slow core clock, so the documented order also runs at a clk period of 100 ns.
+EXIT_ORDERS = [
+    ("documented", ["+exit=documented"], "scan exit, documented reset order"),
+    ("documented_slow", ["+exit=documented", "+core_period=100"], "scan exit, documented reset order"),
+    ("together", ["+exit=together"], "scan exit, both resets together"),
+]
 
 
 class CheckError(Exception):
@@ -111,21 +127,44 @@ def write_chain_include(netlist, chains, path):
              "wire [FLOPS-1:0] flop_state;"]
     for index, (_, _, instance) in enumerate(flops):
         lines.append(f"assign flop_state[{index}] = dut.{verilog_name(instance)}.QN;")
-    lines += port_positions(chains) + origin_probe(netlist)
+    stale_lines, cancel = stale_flops(netlist, flops)
+    lines += port_positions(chains) + stale_lines + origin_probe(netlist)
     Path(path).write_text("\n".join(lines) + "\n")
+    return cancel
+
+
+def stale_flops(netlist, flops):
+    """Bench parameters that give the index of each flop of the stale handshake among the scan flops, and whether
+    the netlist has the cancel synchronizers."""
+    index = {instance: position for position, (_, _, instance) in enumerate(flops)}
+    cancel = bool(netlist.matching(CANCEL_SYNCHRONIZER, r"^(SDF|DFF)"))
+    lines = [f"localparam bit CANCEL_SYNCHRONIZERS = {int(cancel)};"]
+    for name, register, width in STALE_FLOPS + CANCEL_FLOPS:
+        if not cancel and (name, register, width) in CANCEL_FLOPS:
+            lines.append(f"localparam int {name} = -1;")
+            continue
+        instances = register_flops(list(index), register, width)
+        if width is None:
+            lines.append(f"localparam int {name} = {index[instances[0]]};")
+        else:
+            lines.append(f"localparam int {name} [{width}] = '{{" + ", ".join(str(index[instance])
+                                                                            for instance in instances) + "};")
+    return lines, cancel
 
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist in a "
                                      "four-state simulation and check each scan output and scan flop, then leave "
                                      "shift mode with a pending ORIGIN write in the register port and reset in "
-                                     "the documented order and with both resets together.")
+                                     "the documented order, also with a stale handshake in the core and at a slow "
+                                     "core clock, and with both resets together.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--bench-dir", type=Path, default=ROOT / "tb", help="folder of the testbenches")
     parser.add_argument("--chains", required=True, help="chain file: chain, position, clock, instance")
     parser.add_argument("--work", required=True, help="folder for the simulation copy, include and log")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="gate-level simulation command")
+    parser.add_argument("--cancel", action="store_true", help="the netlist must have the core's cancel synchronizer")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -133,13 +172,20 @@ def main():
     chains = read_chains(args.chains)
     netlist = Netlist(args.netlist)
     check_structure(netlist, chains)
-    write_chain_include(netlist, chains, work / "scan_chains.svh")
+    cancel = write_chain_include(netlist, chains, work / "scan_chains.svh")
     files = simulation_files(netlist, work, args.models) + [str(args.bench_dir / BENCH)]
+    if args.cancel and not cancel:
+        print("FAIL: no cancel synchronizer in the core (u_core_regs.u_cancel_sync), which this release has")
+        print("scan-sim: FAILED")
+        return 1
+    if not cancel:
+        print("  note: no cancel synchronizer in the core (u_core_regs.u_cancel_sync), so the documented exits "
+              "preset no stale cancel return")
 
     failures = []
-    for order, heading in EXIT_ORDERS.items():
+    for order, plusargs, heading in EXIT_ORDERS:
         log = work / f"scan_shift_{order}.log"
-        code, lines = simulate(args.simulator, files, TOP, log, [f"+exit={order}"], ["--include", str(work)],
+        code, lines = simulate(args.simulator, files, TOP, log, plusargs, ["--include", str(work)],
                                bench_dir=args.bench_dir)
         outcomes = [line for line in lines if line.startswith(heading)]
         for line in outcomes:
@@ -155,8 +201,10 @@ def main():
     if failures:
         print(f"scan-sim: FAILED, {detail}")
         return 1
-    print(f"scan-sim: passed, {detail}, shifted at 5.0 ns on both clocks, ORIGIN kept its reset value "
-          "after the scan exit in the documented reset order")
+    stale = "a stale acknowledge and cancel return" if cancel else "a stale acknowledge, no cancel synchronizer"
+    print(f"scan-sim: passed, {detail}, shifted at 5.0 ns on both clocks, after the scan exit in the documented "
+          f"reset order at clk 0.888 and 100 ns ORIGIN kept its reset value and, with {stale} preset, the first "
+          "read was answered after the core left reset with ORIGIN's reset value")
     return 0
 
 
