@@ -210,6 +210,45 @@ eco-synth: eco-source
 		--command 'mkdir -p $(ECO_DIR)/synth && $(SYNTH) $(ECO_DIR)/synth $(ECO_DIR)/files.f 2> $(ECO_DIR)/synth/synth.log \
 			|| { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }; $(SLVT_SHARE) $(ECO_NETLIST)'
 
+# The routed, hold-repaired 1.0 layout takes on the patched netlist as the flow variant
+# eco. Only the logic whose function changed is rebuilt, and no old cell moves.
+ECO_LOGS = $(WORK_HOME)/logs/asap7/uakari_crw/eco
+ECO_EDITS = $(ECO_RESULTS)/functional_eco_edits.tsv
+ECO_CHAINS = $(ECO_RESULTS)/scan_chains.tsv
+ECO_FINAL = $(foreach kind,def v gds spef,$(ECO_DIR)/uakari_crw.final.$(kind))
+
+.PHONY: functional-eco eco-finish eco-equiv
+
+functional-eco: eco eco-synth
+	@$(STAGE) functional-eco --input $(RESULTS)/5_route.odb --input $(RESULTS)/5_route.sdc --input $(SCAN_CHAIN_FILE) \
+		--input $(NETLIST) --input $(ECO_NETLIST) --input tools/liberty.f --input scripts/functional_eco.py \
+		--input flow/functional_eco.tcl --input flow/config.mk --input flow/rc.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' \
+		--output $(ECO_RESULTS)/5_route.odb --output $(ECO_RESULTS)/5_route.sdc --output $(ECO_EDITS) --output $(ECO_CHAINS) \
+		--command 'mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_route.odb \
+			&& $(PYTHON) scripts/functional_eco.py --old $(NETLIST) --new $(ECO_NETLIST) --edits $(ECO_EDITS) \
+			&& ECO_BASE=../base ECO_EDITS=$(ECO_EDITS) ECO_CHAINS_IN=$(SCAN_CHAIN_FILE) ECO_CHAINS_OUT=$(ECO_CHAINS) \
+			$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) \
+			RUN_LOG_NAME_STEM=5_4_functional_eco > /dev/null 2>&1; \
+			test -f $(ECO_RESULTS)/5_route.odb || { tail -20 $(ECO_LOGS)/5_4_functional_eco.log; exit 1; }; \
+			grep -h "FLW-09[789]" $(ECO_LOGS)/5_4_functional_eco.log | grep -v "FLW-098[34]"'
+
+eco-finish: functional-eco
+	@$(STAGE) eco-finish --input $(ECO_RESULTS)/5_route.odb --input $(ECO_RESULTS)/5_route.sdc --input $(ECO_CHAINS) \
+		--input flow/config.mk --input flow/rc.tcl $(FLOW_VALUES) \
+		--output $(ECO_RESULTS)/6_final.odb $(foreach file,$(ECO_FINAL),--output $(file)) --output $(ECO_DIR)/scan_chains.tsv \
+		--command '$(ORFS) FLOW_VARIANT=eco do-finish do-gds \
+			&& $(foreach kind,def v gds spef,cp $(ECO_RESULTS)/6_final.$(kind) $(ECO_DIR)/uakari_crw.final.$(kind) &&) \
+			cp $(ECO_CHAINS) $(ECO_DIR)/scan_chains.tsv'
+
+# The ECO'd netlist against the patched RTL. The hints come from the synthesis of the
+# patched RTL: with those of the 1.0 synthesis the proof had not ended after eight minutes.
+eco-equiv: eco-finish
+	@$(STAGE) eco-equiv --input $(ECO_DIR)/uakari_crw.final.v --list $(ECO_DIR)/files.f --input $(ECO_NETLIST) \
+		--output $(ECO_DIR)/equiv/verdict \
+		--command 'rm -f $(ECO_DIR)/equiv/verdict && $(EQUIVALENCE) $(ECO_DIR)/uakari_crw.final.v $(ECO_DIR)/equiv \
+			--stages $(ECO_DIR)/synth/stages --files $(ECO_DIR)/files.f > $(ECO_DIR)/equiv.log 2>&1 \
+			&& echo pass > $(ECO_DIR)/equiv/verdict || { tail -20 $(ECO_DIR)/equiv.log; exit 1; }; tail -2 $(ECO_DIR)/equiv.log'
+
 # The ECO configuration's lock, design and bench checks on the patched copy.
 eco-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco_function
