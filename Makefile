@@ -306,6 +306,7 @@ signoff: finish views
 eco-signoff: eco-finish views
 	$(MAKE) --no-print-directory LAYOUT=eco handoff-abstract; status=$$?; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=eco final-checks || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=eco handoff || status=1; \
 	exit $$status

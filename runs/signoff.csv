@@ -17,3 +17,21 @@ uakari_crw,setup_slack_ns,0.02869
 uakari_crw,synth_cells,59503
 uakari_crw,timed_endpoints,67576
 uakari_crw,wire_length_um,436912
+uakari_crw-eco,bench_cycles,6842
+uakari_crw-eco,bench_entries_per_cycle,2
+uakari_crw-eco,bench_window_end_ns,5652.56
+uakari_crw-eco,bench_window_start_ns,2010.88
+uakari_crw-eco,cell_area_um2,12020.1
+uakari_crw-eco,core_area_um2,24292.5
+uakari_crw-eco,die_area_um2,24984.7
+uakari_crw-eco,die_aspect_ratio,1.5
+uakari_crw-eco,excepted_endpoints,936
+uakari_crw-eco,exceptions,6
+uakari_crw-eco,hold_slack_ns,0.008872
+uakari_crw-eco,max_delays_ns,0.888
+uakari_crw-eco,period_ns,0.888
+uakari_crw-eco,power_mw,36.8444
+uakari_crw-eco,setup_slack_ns,0.02869
+uakari_crw-eco,synth_cells,59454
+uakari_crw-eco,timed_endpoints,67570
+uakari_crw-eco,wire_length_um,437016
