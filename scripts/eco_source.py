@@ -53,6 +53,9 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench.get(key, [])]
+
+    # The bench reads its cases from the working folder unless a run names the patched ones.
+    bench["plusargs"] = [f"{plusargs} +cases={cases}" for plusargs in bench["plusargs"]]
     design["model"] = moved(design["model"])
     (args.out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     listed = (source / "rtl" / "files.f").read_text().split()
