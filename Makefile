@@ -217,7 +217,7 @@ ECO_EDITS = $(ECO_RESULTS)/functional_eco_edits.tsv
 ECO_CHAINS = $(ECO_RESULTS)/scan_chains.tsv
 ECO_FINAL = $(foreach kind,def v gds spef,$(ECO_DIR)/uakari_crw.final.$(kind))
 
-.PHONY: functional-eco eco-finish eco-equiv
+.PHONY: functional-eco eco-finish eco-equiv eco-picture
 
 functional-eco: eco eco-synth
 	@$(STAGE) functional-eco --input $(RESULTS)/5_route.odb --input $(RESULTS)/5_route.sdc --input $(SCAN_CHAIN_FILE) \
@@ -248,6 +248,18 @@ eco-equiv: eco-finish
 		--command 'rm -f $(ECO_DIR)/equiv/verdict && $(EQUIVALENCE) $(ECO_DIR)/uakari_crw.final.v $(ECO_DIR)/equiv \
 			--stages $(ECO_DIR)/synth/stages --files $(ECO_DIR)/files.f > $(ECO_DIR)/equiv.log 2>&1 \
 			&& echo pass > $(ECO_DIR)/equiv/verdict || { tail -20 $(ECO_DIR)/equiv.log; exit 1; }; tail -2 $(ECO_DIR)/equiv.log'
+
+# The whole ECO'd layout, and the area of the ECO with its new cells highlighted.
+eco-picture: eco-finish
+	@$(STAGE) eco-picture --input $(ECO_DIR)/uakari_crw.final.def --input $(ECO_EDITS) --input flow/picture.tcl \
+		--input flow/eco_picture.tcl --output $(ECO_DIR)/final.png --output $(ECO_DIR)/eco_area.png \
+		--command 'QT_QPA_PLATFORM=offscreen PLACED_DEF=$(ECO_DIR)/uakari_crw.final.def PLATFORM_LEF=$(PLATFORM_LEF) \
+			PICTURE=$(ECO_DIR)/final.png PICTURE_RESOLUTION=0.25 \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit flow/picture.tcl > $(ECO_LOGS)/6_3_picture.log 2>&1 \
+		&& QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/uakari_crw.final.def PICTURE_EDITS=$(ECO_EDITS) \
+			PLATFORM_LEF=$(PLATFORM_LEF) PICTURE=$(ECO_DIR)/eco_area.png PICTURE_RESOLUTION=0.04 PICTURE_MARGIN=4 \
+			openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit flow/eco_picture.tcl > $(ECO_LOGS)/6_4_eco_picture.log 2>&1 \
+		|| { tail -5 $(ECO_LOGS)/6_4_eco_picture.log; exit 1; }'
 
 # The ECO configuration's lock, design and bench checks on the patched copy.
 eco-function: eco-source

@@ -196,3 +196,33 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - Patched bench on the 1.0 RTL, bench check only (eco_register_port.rst)
+     - 68c3e7f
+     - bench, 15 of 16, ``test=resets`` failed with 40 errors at core clocks of 7.1, 20 and 100 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Functional ECO of the register port on the routed 1.0 layout (eco_register_port.rst)
+     - 1e6c2bf
+     - GDS, 27 cells added, 36 removed, 0 moved, 62 nets routed again
+     - +21.1 (flow's own timing, ``scan_en`` free)
+     -
+     - +9.7 (flow's own timing)
+     -
+     - 0
+     - 72,586
+     -
+   * - ECO sign-off with ``--record`` (release_1_1.rst)
+     - 1e6c2bf, views of deb1be7
+     - sign-off, 29 passed, committed views differed (``rebuilt``), frozen 6 of 6
+     - +28.7
+     - 0
+     - +8.9
+     -
+     - 0
+     - 72,586
+     - 12,020
