@@ -6,7 +6,9 @@ Uakari-CRW is delivered as one flat hard macro, placed once in each of the GPU's
 Views
 -----
 
-``make handoff`` builds the views from the routed layout into ``build/handoff/`` and checks them. The LEF and the three Liberty models of the released layout are also committed in ``views/``, and the sign-off run fails when a committed view differs from the one just built. Each view starts with a comment that says that ``make handoff`` generates it. The figures below are from the release run (``runs/release_1_0.rst``).
+``make handoff LAYOUT=eco`` builds the views of release 1.1 from the ECO'd layout into ``build/eco/handoff/`` and checks them. The LEF and the three Liberty models of the released layout are also committed in ``views/``, and the ECO's sign-off run fails when a committed view differs from the one just built. Each view starts with a comment that says that ``make handoff`` generates it.
+
+Release 1.1 changed only the register port, by an ECO that kept ports, pins, outline and every placed cell but those it replaced (``runs/eco_register_port.rst``). The LEF is the same as release 1.0's. In the slow Liberty model, the setup of ``reg_req`` moved by up to 42 ps, because the port's idle and clock-gate logic behind it was rebuilt, the arcs of ``reg_rst_n``, ``reg_wdata`` and ``scan_en`` by up to 3.8 ps, and every other arc by less than 0.5 ps. The hand-off check of the 1.1 views gave the same bounds as in 1.0, with every optimistic difference within 3.3 ps and the largest pessimistic one 11.7 ps. The figures below that are not marked as 1.1's are from the release 1.0 run (``runs/release_1_0.rst``), and the ECO left the paths behind them as they were.
 
 .. list-table::
    :header-rows: 1

@@ -266,7 +266,7 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * The sustained rate sits at its ceiling with no margin, and one cycle without a beat on either lane fails the run. The workload case and the same generator with two other seeds give 2.000 entries a cycle, but tiles spread over the region and not over the banks gave 1.948 to 1.975 (``runs/rate_e32.rst``).
 * The workload's drain stand-in names only tiles whose entries it knows of, from the triangles it sent, which a fine rasterizer can't do.
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. The sign-off command's own proof of such a mutant (bit 32 of the edge 0 sum in the evaluator at column 5, row 0) does not finish, and it counts as a survivor. ``make mutant-equiv`` synthesizes the RTL with that bit inverted and proves the netlist equal to that RTL and to the design's RTL, as ``make equiv`` does for the placed netlist, so the mutant is equivalent. With the sign bit inverted instead, the second proof fails.
-* The register port's cancel after a register reset (``crw_regs``, ``core_cancel``) matters most for a core clock slower than specified, which the GPU uses in its power states. The ``resets`` run abandons reads and writes in every phase of the handshake at core clock periods from 0.888 ns to 100 ns, each followed by an access in the first cycle after the reset.
+* The register port's cancel after a register reset (``crw_regs``, ``core_cancel``) matters most for a core clock slower than specified, which the GPU uses in its power states. The ``resets`` run abandons reads and writes in every phase of the handshake at core clock periods from 0.888 ns to 100 ns, each followed by an access in the first cycle after the reset. At 5.0 to 6.4 ns it also meets writes with a core reset at every core edge around ``reg_ack`` and reads at once after them, where a core that cleared its acknowledge at a reset would answer the write twice and the port would take the second answer for the read.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
 
 RTL freeze

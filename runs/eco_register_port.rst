@@ -6,7 +6,7 @@ Release 1.0 left one functional hole. After a register reset the port waited a f
 The failure on 1.0
 ------------------
 
-The patched ``resets`` run adds 70 sweeps at core clock periods of 0.888, 4.44, 7.1, 20 and 100 ns. Each abandons reads and writes by register resets, by core resets and by both, over every phase of the handshake, and follows every reset with an access in the first ``reg_clk`` cycle after it. The sign-off command's bench check, run on the 1.0 RTL with the patched bench and cases (a scratch configuration under ``build/``), failed in that run only, with 40 errors and no failure at 0.888 or 4.44 ns:
+The patched ``resets`` run adds 70 sweeps at core clock periods of 0.888, 4.44, 7.1, 20 and 100 ns, and 3 more described under Mutants below. Each abandons reads and writes by register resets, by core resets and by both, over every phase of the handshake, and follows every reset with an access in the first ``reg_clk`` cycle after it. The sign-off command's bench check, run on the 1.0 RTL with the patched bench and cases (a scratch configuration under ``build/``), failed in that run only, with 40 errors and no failure at 0.888 or 4.44 ns:
 
 ::
 
@@ -20,9 +20,41 @@ The patched ``resets`` run adds 70 sweeps at core clock periods of 0.888, 4.44, 
    332961000 ERROR register access to 0 not acknowledged in 428 reg_clk cycles (period 100.000 ns, core reset, read,
             core reset at core edge 1 after reg_req rose)
 
-The 20 ns line is the failure that release 1.0's notes describe: the read after the reset returned the abandoned read's data. The 100 ns core-reset lines are 1.0's holdoff of fifteen core cycles, which takes 1.5 us there. On the patched RTL all 70 sweeps pass, with 715 register and 302 core resets over 489 us of simulation.
+That run used the bench of commit 68c3e7f, and the final bench of b528ef4 failed on the 1.0 RTL in the same 13 sweeps, with its three added sweeps passing. The 20 ns line is the failure that release 1.0's notes describe: the read after the reset returned the abandoned read's data. The 100 ns core-reset lines are 1.0's holdoff of fifteen core cycles, which takes 1.5 us there. On the patched RTL all 70 sweeps pass, with 715 register and 302 core resets over 489 us of simulation.
 
 The first run of the ECO configuration passed its bench without the sweep. The bench reads its cases from ``tests/cases`` in the working folder, so it ran the patched bench on the released cases. The patched bench now takes ``+cases``, which the ECO's design file gives every run, and each run's log prints the sweeps.
+
+Mutants of the new logic
+------------------------
+
+The sign-off command's mutant check draws its own sample, which caught the two mutants that it drew in the cancel and acknowledge logic. Six more were made by hand in the patched RTL and run through the ``resets`` run in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First bench
+     - Final bench
+   * - No cancel at a register reset
+     - 35 errors
+     - 35 errors
+   * - Idle without the cancel return low
+     - 3 errors
+     - 3 errors
+   * - Idle without the acknowledge low
+     - 40 errors
+     - 40 errors
+   * - Cancel dropped after one cycle
+     - 40 errors
+     - not run again
+   * - Core reset keeps the applied flag
+     - 2 errors
+     - 2 errors
+   * - Core reset clears the acknowledge, as in 1.0
+     - survived
+     - 14 errors
+
+The last one survived the first bench. A core reset that clears the acknowledge lets the port start its next access before the core has seen the last request end. The core then answers a write a second time after its reset, and the port takes that answer for the read that follows at once. Reads alone never showed it, because every register reads 0 on an idle core after a reset. The final bench adds a sweep at core clocks of 5.0, 5.6 and 6.4 ns that reads ``ORIGIN``, writes it with a core reset at every core edge around ``reg_ack``, and reads in the cycle after ``reg_ack`` falls. The mutant fails 4, 6 and 4 of the 60 cases at those periods. It was also killed at every period tried from 4.8 to 8.2 ns, except 5.3, 5.4 and 6.1 ns, and not at 3.6 to 4.44 ns. The kill depends on where the register clock falls within the core period, so it rests on those few cases.
 
 The change
 ----------
