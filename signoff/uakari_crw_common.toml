@@ -30,16 +30,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow after the floorplan"
 
-# POWER
-# Each SRAM is modelled at exactly its specified power: the typical views
-# are the kit's with their power tables at zero (make views), and the
-# figures below are added per instance.
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 2.0, fakeram7_64x28 = 0.5 }
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -18,6 +18,17 @@ built = "build/eco/handoff/uakari_crw.lef"
 committed = "views/uakari_crw_*.lib"
 built = "build/eco/handoff/uakari_crw_*.lib"
 
+# POWER
+# Each SRAM is modelled at exactly its specified power: the typical views
+# are the kit's with their power tables at zero (make views), and the
+# figures below are added per instance. The ECO's bench runs name the
+# patched cases, so the workload run's name carries them too.
+[power]
+workload = "test=workload,cases=cases"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+macro_mw = { fakeram7_64x256 = 3.0, fakeram_256x64 = 2.0, fakeram7_64x28 = 0.5 }
+
 # CANCEL HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
