@@ -226,3 +226,33 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 72,586
      - 12,020
+   * - ``make ci`` from a clean checkout, empty home folder, beside a release run
+     - b528ef4
+     - ci: 7 passed, 0 failed, 18.5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make signoff`` from a clean checkout (release_1_1.rst)
+     - 02e8756
+     - release 1.0 SIGNOFF PASS; ECO SIGNOFF FAIL on power, IR drop and record (no run named ``test=workload``); own checks, ECO proof and hand-off check passed
+     - +28.7
+     - 0
+     - +8.9
+     -
+     - 0
+     - 72,586
+     - 12,020
+   * - ``make signoff`` from a clean checkout, release 1.1 (release_1_1.rst)
+     - c52c289
+     - release 1.0 SIGNOFF PASS (28 checks); ECO SIGNOFF PASS with ``--release`` (30 checks, frozen 6 of 6); ECO proof, own checks and hand-off check passed
+     - +28.7
+     - 0
+     - +8.9
+     - 0 edges over the reserve at global route (1.0 layout)
+     - 0
+     - 72,586
+     - 12,020
