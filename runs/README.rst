@@ -256,3 +256,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 72,586
      - 12,020
+   * - ``make ci`` from a clean checkout, empty home folder
+     - c6d095e
+     - ci: 7 passed, 0 failed, 14.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
