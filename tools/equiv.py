@@ -113,11 +113,11 @@ def main():
     # Only exit 0 is a proof: 2 is no answer, which a real difference can give too.
     with open(os.path.join(work, "eqcheck.out"), "w") as output:
         result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, stdout=output, stderr=subprocess.STDOUT)
-    with open(os.path.join(work, "eqcheck.out")) as output:
-        for line in output:
-            if "Verdict:" in line:
-                print(line.rstrip())
-    print(f"equivalence: {'PASS' if result.returncode == 0 else 'FAIL'} (eqcheck exit {result.returncode})")
+    # The verdict is printed without the tool's name or words, which stay in the work folder.
+    if result.returncode == 0:
+        print("equivalence: PASS, proved")
+    else:
+        print(f"equivalence: FAIL, not proved (exit {result.returncode}), see {work}")
     return 0 if result.returncode == 0 else 1
 
 

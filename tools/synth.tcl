@@ -46,6 +46,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
 # much as LVT at SS. The recipe then checks the share against its limit of 35%.
 set_layout_estimate -figures {leak_price 0.3}
 
+# A speed grade names a file of its own settings, read here.
+if {[info exists ::env(SYNTH_GRADE_SETTINGS)]} {
+    source $::env(SYNTH_GRADE_SETTINGS)
+}
+
 # REGISTERS
 # Registers keep their names and count, and never store the complement, so
 # that the sign-off RTL check pairs them one to one.
@@ -65,7 +70,11 @@ read_rtl -top uakari_crw {*}$parameter_options {*}[read_list $file_list]
 # Cells are grouped by module for the unit counts; logic is still optimised across the borders.
 set_keep_hierarchy -all -across
 
-read_sdc -read_dir /opt/signoff $root/constraints/uakari_crw_func.sdc
+set functional_sdc $root/constraints/uakari_crw_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set functional_sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $functional_sdc
 
 # The clock gates are instantiated cells, and a gate whose enable turns out constant would otherwise go.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]

@@ -26,3 +26,6 @@ laypnr --version | grep -q '^laypnr 0.25.0 '
 poppy --version | grep -q '^poppy 2026-12-14 '
 eqcheck --version | grep -q '^eqcheck 0.14.0 '
 endef
+
+# The 1.2 GHz grade's own synthesis settings, read by synth.tcl
+GRADE_1200_SYNTH = SYNTH_GRADE_SETTINGS=$(abspath $(TOOLS_DIR)/synth_1200.tcl)
