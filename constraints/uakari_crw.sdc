@@ -9,11 +9,15 @@ if {![info exists constraints_mode]} {
 set shift [expr {$constraints_mode eq "shift"}]
 
 # CLOCKS
+# A speed grade's constraints set grade_core_period before they read this file.
+if {![info exists grade_core_period]} {
+    set grade_core_period 888
+}
 if {$shift} {
     set core_period 5000
     set register_period 5000
 } else {
-    set core_period 888
+    set core_period $grade_core_period
     set register_period 4000
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -35,12 +39,12 @@ if {$constraints_mode eq "func"} {
 # clk and reg_clk are asynchronous. Core signals reach the register domain only
 # through two-flop synchronizers or as the read snapshot, which the core holds
 # until the handshake returns, so one core period bounds them.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same crossings have no hold check, since the receiving flop never samples them in a fixed phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Register requests, addresses and write data enter the core through a
 # synchronized request and are held until the acknowledge returns.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $grade_core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # No hold check on the same crossings, for the same reason.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 

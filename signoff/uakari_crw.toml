@@ -1,4 +1,4 @@
-include = ["signoff/uakari_crw.limits.toml", "signoff/uakari_crw_common.toml"]
+include = ["signoff/uakari_crw.limits.toml", "signoff/uakari_crw_common.toml", "signoff/uakari_crw_modes.toml"]
 design = "design.json"
 
 [files]

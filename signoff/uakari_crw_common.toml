@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/uakari_crw_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/uakari_crw_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
