@@ -4,11 +4,45 @@ include tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES = 4
-RTL_FILES ?= rtl/files.f
-SDC = constraints/uakari_crw.sdc
 MODES = func shift
 
+# CONFIGURATIONS
+# Without GRADE the flow builds release 1.0 as released. GRADE=1200 builds the
+# 1.2 GHz grade, release 1.1's sources at a core clock of 0.833 ns, in a folder
+# of its own with its constraints, synthesis settings and spare cells.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD_DIR := $(abspath $(BUILD))
+RTL_FILES ?= rtl/files.f
+SDC_STEM = constraints/uakari_crw
+FLOW_CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/uakari_crw.toml
+SOURCE_STAGE =
+GRADE_PLACE_TCL =
+else ifeq ($(GRADE),1200)
+BUILD_DIR := $(abspath $(BUILD))/grade_1200
+RTL_FILES = $(ECO_DIR)/files.f
+SDC_STEM = constraints/uakari_crw_1200
+FLOW_CONFIG = flow/config_1200.mk
+SIGNOFF_CONFIG = signoff/uakari_crw_1200.toml
+SOURCE_STAGE = eco-source
+ECO_SOURCE_OPTIONS = --period clk=0.833
+SYNTH_SETTINGS = SYNTH_SDC=$(abspath $(SDC_STEM)_func.sdc) $(GRADE_1200_SYNTH)
+GRADE_PLACE_TCL = spare_cells.tcl detail_place_1200.tcl
+# Synthesis would take these kinds with one net on two inputs, which sign-off times
+# as if the inputs switched one at a time. Repair must not bring them back.
+DONT_USE_GRADE = AO32x* AO33x* AO221x* AO222x* AO322x* AO331x* AO332x* AOI221x* OA33x* OA222x* OA331x* OA332x*
+CHECK_CORE_PERIOD = 0.833
+IDLE_RUN = +test=idle +period_ns=0.833
+FULL_RUN = +test=workload +period_ns=0.833
+else
+$(error GRADE is 1200 or unset)
+endif
+SDC = $(SDC_STEM).sdc
+# $(call copy_sdc,FILE): the flow's constraints as FILE. A grade's file sources the common one
+# from its own folder, so the flow gets a file that sources it there.
+copy_sdc = $(if $(GRADE),echo "source $(abspath $(SDC))" > $(1),cp $(SDC) $(1))
+FLOW_CONFIG_INPUTS = --input flow/config.mk $(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),--input $(FLOW_CONFIG))
 NETLIST = $(BUILD_DIR)/synth/uakari_crw.v
 WORK_HOME = $(BUILD_DIR)/flow
 RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/base
@@ -23,40 +57,40 @@ export SCAN_CHAIN_FILE = $(BUILD_DIR)/scan_chains.tsv
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 has no scan twin, and scan flops stay free for sizing.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*$(if $(DONT_USE_GRADE), $(DONT_USE_GRADE))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(WORK_HOME) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 FLOORPLAN_TCL = rc.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl
-PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl
+PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl $(GRADE_PLACE_TCL)
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
 .PHONY: synth floorplan place picture final-picture check ci-place ci clean model function equiv mutant-equiv early views final-checks signoff eco-signoff cts grt route eco finish
 
-synth:
+synth: $(SOURCE_STAGE)
 	@$(STAGE) synth --list $(RTL_FILES) --input tools/synth.tcl --input tools/tools.mk \
 		$(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
 		--value '$(SYNTH)' --output $(NETLIST) \
-		--command 'mkdir -p $(BUILD_DIR)/synth && $(SYNTH) $(BUILD_DIR)/synth $(RTL_FILES) 2> $(BUILD_DIR)/synth/synth.log \
+		--command 'mkdir -p $(BUILD_DIR)/synth && $(SYNTH_SETTINGS) $(SYNTH) $(BUILD_DIR)/synth $(RTL_FILES) 2> $(BUILD_DIR)/synth/synth.log \
 			|| { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; }; $(SLVT_SHARE) $(NETLIST)'
 
 floorplan: synth
-	@$(STAGE) floorplan --input $(NETLIST) --input $(SDC) --input flow/config.mk --input flow/floorplan.py \
+	@$(STAGE) floorplan --input $(NETLIST) --input $(SDC) $(FLOW_CONFIG_INPUTS) --input flow/floorplan.py \
 		$(foreach file,$(FLOORPLAN_TCL),--input flow/$(file)) $(FLOW_VALUES) \
 		--output $(RESULTS)/2_floorplan.odb \
 		--command '$(PYTHON) flow/floorplan.py --netlist $(NETLIST) \
 			--lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef \
-			--config flow/config.mk \
+			--config $(FLOW_CONFIG) \
 			--output $(FLOORPLAN_VALUES) \
-		&& mkdir -p $(RESULTS) && cp $(NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc \
+		&& mkdir -p $(RESULTS) && cp $(NETLIST) $(RESULTS)/1_2_yosys.v && $(call copy_sdc,$(RESULTS)/1_2_yosys.sdc) \
 		&& $(ORFS) do-1_synth do-floorplan'
 
 place: floorplan
-	@$(STAGE) place --input $(RESULTS)/2_floorplan.odb --input $(RESULTS)/2_floorplan.sdc --input flow/config.mk \
+	@$(STAGE) place --input $(RESULTS)/2_floorplan.odb --input $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG_INPUTS) \
 		$(foreach file,$(PLACE_TCL),--input flow/$(file)) $(FLOW_VALUES) \
 		--output $(RESULTS)/3_place.odb --output $(PLACED_DEF) --output $(PLACED_NETLIST) --output $(SCAN_CHAIN_FILE) \
 		--output $(GLOBAL_DEF) \
@@ -75,15 +109,19 @@ picture: place
 check-%: place
 	@rm -f $(BUILD_DIR)/check_$*.verdict
 	-@$(ORFS) run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=3_8_check_$* \
-		PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(abspath constraints/uakari_crw_$*.sdc) \
+		PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(abspath $(SDC_STEM)_$*.sdc) \
 		CHECK_VERDICT=$(BUILD_DIR)/check_$*.verdict CHECK_REPORT=$(BUILD_DIR)/check_$*.rpt > /dev/null 2>&1
 	@if [ "$$(head -1 $(BUILD_DIR)/check_$*.verdict 2>/dev/null)" = pass ]; then echo "check $*: pass"; \
 	else echo "check $*: failed, see $(LOGS)/3_8_check_$*.log"; cat $(BUILD_DIR)/check_$*.verdict 2>/dev/null; exit 1; fi
 
+# A grade's netlist has no cell with one net on two inputs.
+SHARED_INPUTS = $(PYTHON) scripts/shared_inputs.py --lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
+
 check: $(addprefix check-,$(MODES))
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --global-def $(GLOBAL_DEF) --config flow/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --global-def $(GLOBAL_DEF) --config $(FLOW_CONFIG) \
 		--floorplan $(FLOORPLAN_VALUES) --netlist $(NETLIST) --chains $(SCAN_CHAIN_FILE) \
 		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
+	$(if $(GRADE),$(SHARED_INPUTS) $(PLACED_NETLIST))
 
 ci-place: check picture
 
@@ -102,18 +140,18 @@ clock_tree = rm -f $(4) && $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_tree.t
 	CLOCK_ODB=$(2) CLOCK_SDC=$(3) CLOCK_REPORT=$(4) $(5) > /dev/null 2>&1 && cat $(4)
 
 cts: place
-	@$(STAGE) cts --input $(RESULTS)/3_place.odb --input $(RESULTS)/3_place.sdc --input $(SDC) --input flow/config.mk \
+	@$(STAGE) cts --input $(RESULTS)/3_place.odb --input $(RESULTS)/3_place.sdc --input $(SDC) $(FLOW_CONFIG_INPUTS) \
 		$(foreach file,$(CTS_TCL),--input flow/$(file)) --input scripts/clock_tree.tcl $(FLOW_VALUES) \
 		--output $(RESULTS)/4_cts.odb --output $(RESULTS)/4_cts.sdc --output $(BUILD_DIR)/clock_tree_cts.rpt \
 		--command '$(ORFS) do-cts && $(call clock_tree,4_2_clock_tree,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.sdc,$(BUILD_DIR)/clock_tree_cts.rpt)'
 
 grt: cts
-	@$(STAGE) grt --input $(RESULTS)/4_cts.odb --input $(RESULTS)/4_cts.sdc --input flow/config.mk --input flow/rc.tcl \
+	@$(STAGE) grt --input $(RESULTS)/4_cts.odb --input $(RESULTS)/4_cts.sdc $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl \
 		$(FLOW_VALUES) --value '$(ROUTE_CORES)' --output $(RESULTS)/5_1_grt.odb --output $(RESULTS)/5_1_grt.sdc \
 		--command '$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt'
 
 route: grt
-	@$(STAGE) route --input $(RESULTS)/5_1_grt.odb --input $(RESULTS)/5_1_grt.sdc --input flow/config.mk --input flow/rc.tcl \
+	@$(STAGE) route --input $(RESULTS)/5_1_grt.odb --input $(RESULTS)/5_1_grt.sdc $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl \
 		$(FLOW_VALUES) --value '$(ROUTE_CORES)' --output $(RESULTS)/5_2_route.odb --output $(RESULTS)/5_3_fillcell.odb \
 		--command '$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && markers=$$(grep -c "violation type" $(REPORTS)/5_route_drc.rpt); \
 			echo "detailed route: $$markers markers in $(REPORTS)/5_route_drc.rpt"; test "$$markers" = 0 \
@@ -121,13 +159,13 @@ route: grt
 
 # The flow's run target hides the exit status, so the database written is the verdict.
 eco: route
-	@$(STAGE) eco --input $(RESULTS)/5_3_fillcell.odb --input $(RESULTS)/5_1_grt.sdc --input flow/config.mk --input flow/rc.tcl \
+	@$(STAGE) eco --input $(RESULTS)/5_3_fillcell.odb --input $(RESULTS)/5_1_grt.sdc $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl \
 		--input flow/eco.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' --output $(RESULTS)/5_route.odb --output $(RESULTS)/5_route.sdc \
 		--command 'rm -f $(RESULTS)/5_route.odb && $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 			RUN_LOG_NAME_STEM=5_4_eco > /dev/null 2>&1; test -f $(RESULTS)/5_route.odb || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }'
 
 finish: eco
-	@$(STAGE) finish --input $(RESULTS)/5_route.odb --input $(RESULTS)/5_route.sdc --input flow/config.mk --input flow/rc.tcl \
+	@$(STAGE) finish --input $(RESULTS)/5_route.odb --input $(RESULTS)/5_route.sdc $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl \
 		--input scripts/clock_tree.tcl $(FLOW_VALUES) \
 		--output $(RESULTS)/6_final.odb --output $(FINAL_DEF) --output $(FINAL_NETLIST) --output $(FINAL_GDS) \
 		--output $(BUILD_DIR)/clock_tree_final.rpt \
@@ -141,7 +179,6 @@ final-picture: finish
 			openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit flow/picture.tcl > $(LOGS)/6_3_picture.log 2>&1'
 
 # SIGN-OFF AND EQUIVALENCE
-SIGNOFF_CONFIG = signoff/uakari_crw.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # The sign-off configuration reads the SRAM views from here, whatever BUILD is.
 SRAM_VIEWS = build/views
@@ -153,13 +190,13 @@ views:
 model:
 	$(PYTHON) -m pytest -q tests
 
-function:
+function: $(SOURCE_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function
 
 equiv: place
 	@$(STAGE) equiv --input $(PLACED_NETLIST) $(foreach file,$(shell cat $(RTL_FILES)),--input $(file)) \
 		--output $(BUILD_DIR)/equiv/verdict \
-		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQUIVALENCE) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages \
+		--command 'rm -f $(BUILD_DIR)/equiv/verdict && $(EQUIVALENCE) $(PLACED_NETLIST) $(BUILD_DIR)/equiv --stages $(BUILD_DIR)/synth/stages --files $(RTL_FILES) \
 			> $(BUILD_DIR)/equiv.log 2>&1 && echo pass > $(BUILD_DIR)/equiv/verdict || { tail -20 $(BUILD_DIR)/equiv.log; exit 1; }'
 
 # The evaluator's accept compare reads only the sign of its sum, and the sign-off command leaves the
@@ -168,21 +205,35 @@ equiv: place
 # the sign instead, which the second proof must reject.
 ACCEPT_MUTANT ?= --bit 32
 MUTANT_DIR = $(BUILD_DIR)/mutant_accept
+MUTANT_FILES = rtl/files.f
 
 mutant-equiv:
-	$(PYTHON) scripts/accept_mutant.py $(MUTANT_DIR) $(ACCEPT_MUTANT)
+	$(PYTHON) scripts/accept_mutant.py $(MUTANT_DIR) --files $(MUTANT_FILES) $(ACCEPT_MUTANT)
 	$(call synthesize,$(MUTANT_DIR)/synth,$(MUTANT_DIR)/files.f)
 	$(EQUIVALENCE) $(MUTANT_DIR)/synth/uakari_crw.v $(MUTANT_DIR)/against_mutant --files $(MUTANT_DIR)/files.f \
 		> $(MUTANT_DIR)/against_mutant.log 2>&1 || { tail -20 $(MUTANT_DIR)/against_mutant.log; exit 1; }
-	@tail -2 $(MUTANT_DIR)/against_mutant.log
-	$(EQUIVALENCE) $(MUTANT_DIR)/synth/uakari_crw.v $(MUTANT_DIR)/against_design \
+	@tail -1 $(MUTANT_DIR)/against_mutant.log
+	$(EQUIVALENCE) $(MUTANT_DIR)/synth/uakari_crw.v $(MUTANT_DIR)/against_design --files $(MUTANT_FILES) \
 		> $(MUTANT_DIR)/against_design.log 2>&1 || { tail -20 $(MUTANT_DIR)/against_design.log; exit 1; }
-	@tail -2 $(MUTANT_DIR)/against_design.log
+	@tail -1 $(MUTANT_DIR)/against_design.log
 
 early: place views
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
-CI_STEPS = model function eco-function mutant-equiv ci-place equiv early
+# The same proof on the patched sources, which release 1.1 and the grade sign off.
+eco-mutant-equiv: eco-source
+	@$(MAKE) --no-print-directory mutant-equiv MUTANT_FILES=$(ECO_DIR)/files.f MUTANT_DIR=$(ECO_DIR)/mutant_accept
+
+# The grade's steps of CI: its function checks, and its flow through placement with
+# the proof and the early sign-off run.
+GRADE_CI_STEPS = grade-function grade-ci-place grade-equiv grade-early
+
+.PHONY: eco-mutant-equiv grade-signoff final-equiv $(GRADE_CI_STEPS)
+
+$(GRADE_CI_STEPS):
+	@$(MAKE) --no-print-directory GRADE=1200 FUNCTION_CHECKS=lock,design,bench $(patsubst grade-%,%,$@)
+
+CI_STEPS = model function eco-function mutant-equiv eco-mutant-equiv $(GRADE_CI_STEPS)
 
 # FUNCTIONAL ECO OF RELEASE 1.1
 # The released RTL, bench and flow stay as they are. The patches in eco/ are applied to a
@@ -200,7 +251,7 @@ ECO_NETLIST = $(ECO_DIR)/synth/uakari_crw.v
 eco-source:
 	@$(STAGE) eco-source $(foreach file,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_source.py,--input $(file)) \
 		--output $(ECO_DIR)/design.json --output $(ECO_DIR)/files.f \
-		--command 'mkdir -p $(ECO_DIR) && $(PYTHON) scripts/eco_source.py --out $(patsubst $(CURDIR)/%,%,$(ECO_DIR)) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+		--command 'mkdir -p $(ECO_DIR) && $(PYTHON) scripts/eco_source.py --out $(patsubst $(CURDIR)/%,%,$(ECO_DIR)) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) $(ECO_SOURCE_OPTIONS) \
 			> $(ECO_DIR)/source.log 2>&1 || { tail -20 $(ECO_DIR)/source.log; exit 1; }'
 
 eco-synth: eco-source
@@ -247,7 +298,7 @@ eco-equiv: eco-finish
 		--output $(ECO_DIR)/equiv/verdict \
 		--command 'rm -f $(ECO_DIR)/equiv/verdict && $(EQUIVALENCE) $(ECO_DIR)/uakari_crw.final.v $(ECO_DIR)/equiv \
 			--stages $(ECO_DIR)/synth/stages --files $(ECO_DIR)/files.f > $(ECO_DIR)/equiv.log 2>&1 \
-			&& echo pass > $(ECO_DIR)/equiv/verdict || { tail -20 $(ECO_DIR)/equiv.log; exit 1; }; tail -2 $(ECO_DIR)/equiv.log'
+			&& echo pass > $(ECO_DIR)/equiv/verdict || { tail -20 $(ECO_DIR)/equiv.log; exit 1; }; tail -1 $(ECO_DIR)/equiv.log'
 
 # The whole ECO'd layout, and the area of the ECO with its new cells highlighted.
 eco-picture: eco-finish
@@ -283,8 +334,8 @@ LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_STAGE = finish
 LAYOUT_PREFIX =
 LAYOUT_CHAINS = $(SCAN_CHAIN_FILE)
-LAYOUT_BENCH_DIR = tb
-LAYOUT_SCAN_OPTIONS =
+LAYOUT_BENCH_DIR = $(if $(GRADE),$(ECO_DIR)/src/tb,tb)
+LAYOUT_SCAN_OPTIONS = $(if $(GRADE),--cancel)
 endif
 LAYOUT_NETLIST = $(LAYOUT_DIR)/uakari_crw.final.v
 LAYOUT_DEF = $(LAYOUT_DIR)/uakari_crw.final.def
@@ -300,6 +351,7 @@ final-checks: $(LAYOUT_STAGE)
 		else failed=$$((failed + 1)); echo "final check $$check failed"; fi; \
 	done; \
 	$(SLVT_SHARE) $(LAYOUT_DEF) || failed=$$((failed + 1)); \
+	$(if $(GRADE),$(SHARED_INPUTS) $(LAYOUT_NETLIST) || failed=$$((failed + 1));) \
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -313,6 +365,7 @@ ECO_SIGNOFF_FLAGS ?= --release
 signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 grade-signoff || status=1; \
 	exit $$status
 
 eco-signoff: eco-finish views
@@ -322,6 +375,24 @@ eco-signoff: eco-finish views
 	$(MAKE) --no-print-directory LAYOUT=eco final-checks || status=1; \
 	$(MAKE) --no-print-directory LAYOUT=eco handoff || status=1; \
 	exit $$status
+
+# The 1.2 GHz grade, with GRADE=1200: its views first, then the sign-off run, the proof
+# of its final netlist, the own checks and the hand-off check.
+GRADE_SIGNOFF_FLAGS ?= --release
+
+grade-signoff: finish views
+	$(MAKE) --no-print-directory handoff-abstract; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory final-equiv || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+final-equiv: finish
+	@$(STAGE) final-equiv --input $(FINAL_NETLIST) --list $(RTL_FILES) --output $(BUILD_DIR)/final_equiv/verdict \
+		--command 'rm -f $(BUILD_DIR)/final_equiv/verdict && $(EQUIVALENCE) $(FINAL_NETLIST) $(BUILD_DIR)/final_equiv \
+			--stages $(BUILD_DIR)/synth/stages --files $(RTL_FILES) > $(BUILD_DIR)/final_equiv.log 2>&1 \
+			&& echo pass > $(BUILD_DIR)/final_equiv/verdict || { tail -20 $(BUILD_DIR)/final_equiv.log; exit 1; }; tail -1 $(BUILD_DIR)/final_equiv.log'
 
 ci:
 	@passed=0; failed=0; \
@@ -405,7 +476,7 @@ handoff-abstract: handoff-timing
 			&& HANDOFF_LEF=$(HANDOFF)/uakari_crw.lef $(HANDOFF_SESSION) flow/abstract_lef.tcl $(call handoff_log,abstract_lef) \
 			&& for mode in $(MODES); do \
 				CORNERS="slow fast" HANDOFF_SPEF=$(HANDOFF)/uakari_crw_slow.spef \
-				HANDOFF_MODE_SDC=constraints/uakari_crw_$$mode.sdc HANDOFF_SDC=$(HANDOFF)/uakari_crw_$$mode.sdc \
+				HANDOFF_MODE_SDC=$(SDC_STEM)_$$mode.sdc HANDOFF_SDC=$(HANDOFF)/uakari_crw_$$mode.sdc \
 				$(HANDOFF_SESSION) flow/mode_sdc.tcl $(call handoff_log,sdc_$$mode); done'
 
 handoff-models: handoff-abstract
@@ -450,7 +521,7 @@ handoff: handoff-models handoff-trial
 PATH_CLASSES_TCL ?= scripts/path_classes.tcl
 PATH_CLASSES_WORK = $(BUILD_DIR)/path_classes
 PATH_CLASSES_REPORT = $(BUILD_DIR)/path_classes.rpt
-SIGNOFF_SPEF ?= $(BUILD_DIR)/signoff/uakari_crw/parasitics
+SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/parasitics
 path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(FINAL_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(RESULTS)/6_final.spef)
 PATH_CLASSES_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF)/$(macro).lef)
@@ -469,7 +540,7 @@ path_classes_session = for library in $(filter %.lib,$(filter $(PATH_CLASSES_WOR
 		{ echo "/* Written by make path-classes: $$kit without the clock-gate condition */"; \
 			sed 's/$(GATE_CONDITION)//' $$kit; } > $$library; \
 	done && PATHS_CORNER=$(1) PATHS_DELAY=$(2) PATHS_LEF="$(PATH_CLASSES_LEF)" PATHS_LIBERTY="$(call path_classes_liberty,$(1))" \
-	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(call path_classes_spef,$(1)) PATHS_SDC=constraints/uakari_crw_func.sdc \
+	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(call path_classes_spef,$(1)) PATHS_SDC=$(SDC_STEM)_func.sdc \
 	PATHS_ROWS=$(PATH_CLASSES_WORK)/$(1).rows PATHS_DETAIL=$(PATH_CLASSES_WORK)/$(1).paths \
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PATH_CLASSES_TCL) > $(PATH_CLASSES_WORK)/$(1).log 2>&1 \
 	|| { grep -h 'PATH CLASSES FAIL\|ERROR' $(PATH_CLASSES_WORK)/$(1).log; echo "path classes: $(1) failed, see $(PATH_CLASSES_WORK)/$(1).log"; exit 1; }

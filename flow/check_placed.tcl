@@ -96,9 +96,11 @@ while {[llength $pending]} {
   }
   set largest [expr {max($largest, $loads)}]
 }
+# Spare flops of the speed grade wait for a metal-only ECO with every input
+# tied, off the chains, so they are not counted.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

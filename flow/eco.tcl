@@ -35,6 +35,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# SETUP
+# A speed grade whose clock leaves little room repairs setup here too, on the
+# routed wires, before hold.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -12,9 +12,14 @@ MARGIN = 1.08
 
 
 def read_settings(path):
-    """Plain NAME = VALUE lines of a make fragment; references to other variables are left as written."""
+    """Plain NAME = VALUE lines of a make fragment; references to other variables are left as written.
+    A fragment included from its own folder is read where it is included, and later lines win."""
     settings = {}
     for line in Path(path).read_text().splitlines():
+        include = re.match(r"^include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_settings(Path(path).parent / include.group(1)))
+            continue
         match = re.match(r"^(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

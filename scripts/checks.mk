@@ -14,6 +14,8 @@ CHECK_SPEF ?=
 CHECK_WORK ?= $(BUILD_DIR)/gate_checks
 CHECK_BENCH_DIR ?= tb
 CHECK_SCAN_OPTIONS ?=
+# Core clock period of the gate-level runs in ns, where it is not the bench's own
+CHECK_CORE_PERIOD ?=
 
 # SIMULATION MODELS
 # The kit has RVT models only, and the scripts map the other flavours onto them.
@@ -40,15 +42,16 @@ CHECK_COMMON = --netlist $(CHECK_NETLIST) --bench-dir $(CHECK_BENCH_DIR) --model
 .PHONY: scan-sim xprop bounds power-ratio
 
 scan-sim:
-	@$(PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECK_COMMON) --chains $(CHECK_CHAINS) --work $(CHECK_WORK)/scan $(CHECK_SCAN_OPTIONS)
+	@$(PYTHON) $(CHECKS_DIR)/scan_shift.py $(CHECK_COMMON) --chains $(CHECK_CHAINS) --work $(CHECK_WORK)/scan $(CHECK_SCAN_OPTIONS) \
+		$(if $(CHECK_CORE_PERIOD),--core-period $(CHECK_CORE_PERIOD))
 
 xprop bounds:
 	@$(PYTHON) $(CHECKS_DIR)/netlist_checks.py $@ $(CHECK_COMMON) --work $(CHECK_WORK)/$@ \
-		--latency-limit $(LATENCY_LIMIT)
+		--latency-limit $(LATENCY_LIMIT) $(if $(CHECK_CORE_PERIOD),--core-period $(CHECK_CORE_PERIOD))
 
 power-ratio:
 	@PLATFORM_DIR=$(ASAP7) $(PYTHON) $(CHECKS_DIR)/power_ratio.py $(CHECK_COMMON) --work $(CHECK_WORK)/power \
 		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--def $(CHECK_DEF)) \
 		--openroad '$(POWER_EXE)' --liberty $(TYPICAL_LIBERTY) --lef $(POWER_LEF) \
-		--sdc constraints/uakari_crw_func.sdc --rc flow/rc.tcl \
+		--sdc $(SDC_STEM)_func.sdc --rc flow/rc.tcl \
 		--idle '$(IDLE_RUN)' --full '$(FULL_RUN)' --limit $(IDLE_LIMIT)

@@ -16,6 +16,8 @@ def main():
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--patch", type=Path, action="append", required=True)
     parser.add_argument("--out", type=Path, required=True, help="folder of the patched copy, relative to the project")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="another period for a clock of the design file, as for a speed grade")
     args = parser.parse_args()
 
     source = args.out / "src"
@@ -49,6 +51,13 @@ def main():
         return str(source / path) if head in COPIED else path
 
     design = json.loads(args.design.read_text())
+    for setting in args.period:
+        port, _, period = setting.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not period:
+            sys.exit(f"eco source: no single clock {port} for --period {setting}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
     design["files"] = [moved(path) for path in design["files"]]
     bench = design["bench"]
     for key in ("files", "inc", "data"):

@@ -113,6 +113,8 @@ def write_probes(netlist, path):
 
 def run(args, plusargs, name):
     work = Path(args.work)
+    if args.core_period and not any(word.startswith("+core_period=") for word in plusargs):
+        plusargs = plusargs + [f"+core_period={args.core_period}"]
     return simulate(args.simulator, args.files, TOP, work / f"{name}.log", plusargs, ["--include", str(work)],
                     bench_dir=args.bench_dir)
 
@@ -169,6 +171,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="gate-level simulation command")
     parser.add_argument("--latency-limit", type=int, default=14, help="clock edges from acceptance to the last write")
+    parser.add_argument("--core-period", help="clk period in ns where the bench's 0.888 is not the grade's")
     args = parser.parse_args()
 
     Path(args.work).mkdir(parents=True, exist_ok=True)

@@ -49,6 +49,9 @@ EXIT_ORDERS = [
 ]
 
 
+SPARE = re.compile(r"^spare_")
+
+
 class CheckError(Exception):
     pass
 
@@ -87,7 +90,8 @@ def check_structure(netlist, chains):
             if not re.match(SCAN_FLOP, netlist.cell(instance)):
                 raise CheckError(f"chain {chain} position {position}: {instance} is a {netlist.cell(instance)}")
             listed.add(instance)
-    unlisted = [name for name in netlist.matching(r".", SCAN_FLOP) if name not in listed]
+    # Spare flops wait for a metal-only ECO with every input tied, off the chains.
+    unlisted = [name for name in netlist.matching(r".", SCAN_FLOP) if name not in listed and not SPARE.match(name)]
     if unlisted:
         raise CheckError(f"{len(unlisted)} scan flops are on no chain of the file, such as {unlisted[0]}")
 
@@ -165,6 +169,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
     parser.add_argument("--simulator", required=True, help="gate-level simulation command")
     parser.add_argument("--cancel", action="store_true", help="the netlist must have the core's cancel synchronizer")
+    parser.add_argument("--core-period", help="functional clk period in ns where the bench's 0.888 is not the grade's")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -184,6 +189,8 @@ def main():
 
     failures = []
     for order, plusargs, heading in EXIT_ORDERS:
+        if args.core_period and not any(word.startswith("+core_period=") for word in plusargs):
+            plusargs = plusargs + [f"+core_period={args.core_period}"]
         log = work / f"scan_shift_{order}.log"
         code, lines = simulate(args.simulator, files, TOP, log, plusargs, ["--include", str(work)],
                                bench_dir=args.bench_dir)
@@ -203,7 +210,7 @@ def main():
         return 1
     stale = "a stale acknowledge and cancel return" if cancel else "a stale acknowledge, no cancel synchronizer"
     print(f"scan-sim: passed, {detail}, shifted at 5.0 ns on both clocks, after the scan exit in the documented "
-          f"reset order at clk 0.888 and 100 ns ORIGIN kept its reset value and, with {stale} preset, the first "
+          f"reset order at clk {args.core_period or '0.888'} and 100 ns ORIGIN kept its reset value and, with {stale} preset, the first "
           "read was answered after the core left reset with ORIGIN's reset value")
     return 0
 
