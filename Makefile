@@ -26,13 +26,15 @@ SDC_STEM = constraints/uakari_crw_1200
 FLOW_CONFIG = flow/config_1200.mk
 SIGNOFF_CONFIG = signoff/uakari_crw_1200.toml
 SOURCE_STAGE = eco-source
-ECO_SOURCE_OPTIONS = --period clk=0.833
+ECO_SOURCE_OPTIONS = --period clk=0.833 --flow $(FLOW_CONFIG) $(SDC_STEM)_func.sdc
 SYNTH_SETTINGS = SYNTH_SDC=$(abspath $(SDC_STEM)_func.sdc) $(GRADE_1200_SYNTH)
-GRADE_PLACE_TCL = spare_cells.tcl detail_place_1200.tcl
+GRADE_PLACE_TCL = spare_cells.tcl detail_place_1200.tcl released_pins.tcl court_density.tcl
+GRADE_PLACE_FILES = views/uakari_crw.lef
 # Synthesis would take these kinds with one net on two inputs, which sign-off times
 # as if the inputs switched one at a time. Repair must not bring them back.
 DONT_USE_GRADE = AO32x* AO33x* AO221x* AO222x* AO322x* AO331x* AO332x* AOI221x* OA33x* OA222x* OA331x* OA332x*
 CHECK_CORE_PERIOD = 0.833
+MODEL_BOUND = --pessimistic-ps 16.7
 IDLE_RUN = +test=idle +period_ns=0.833
 FULL_RUN = +test=workload +period_ns=0.833
 else
@@ -91,7 +93,7 @@ floorplan: synth
 
 place: floorplan
 	@$(STAGE) place --input $(RESULTS)/2_floorplan.odb --input $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG_INPUTS) \
-		$(foreach file,$(PLACE_TCL),--input flow/$(file)) $(FLOW_VALUES) \
+		$(foreach file,$(PLACE_TCL),--input flow/$(file)) $(foreach file,$(GRADE_PLACE_FILES),--input $(file)) $(FLOW_VALUES) \
 		--output $(RESULTS)/3_place.odb --output $(PLACED_DEF) --output $(PLACED_NETLIST) --output $(SCAN_CHAIN_FILE) \
 		--output $(GLOBAL_DEF) \
 		--command '$(ORFS) do-place && PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) \
@@ -115,13 +117,13 @@ check-%: place
 	else echo "check $*: failed, see $(LOGS)/3_8_check_$*.log"; cat $(BUILD_DIR)/check_$*.verdict 2>/dev/null; exit 1; fi
 
 # A grade's netlist has no cell with one net on two inputs.
-SHARED_INPUTS = $(PYTHON) scripts/shared_inputs.py --lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
+shared_inputs = $(PYTHON) scripts/shared_inputs.py $(1) --lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
 
 check: $(addprefix check-,$(MODES))
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --global-def $(GLOBAL_DEF) --config $(FLOW_CONFIG) \
 		--floorplan $(FLOORPLAN_VALUES) --netlist $(NETLIST) --chains $(SCAN_CHAIN_FILE) \
 		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
-	$(if $(GRADE),$(SHARED_INPUTS) $(PLACED_NETLIST))
+	$(if $(GRADE),$(call shared_inputs,$(PLACED_NETLIST)))
 
 ci-place: check picture
 
@@ -351,7 +353,7 @@ final-checks: $(LAYOUT_STAGE)
 		else failed=$$((failed + 1)); echo "final check $$check failed"; fi; \
 	done; \
 	$(SLVT_SHARE) $(LAYOUT_DEF) || failed=$$((failed + 1)); \
-	$(if $(GRADE),$(SHARED_INPUTS) $(LAYOUT_NETLIST) || failed=$$((failed + 1));) \
+	$(if $(GRADE),$(call shared_inputs,$(LAYOUT_NETLIST)) || failed=$$((failed + 1));) \
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -441,7 +443,7 @@ handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)
 # The models against flat timing, one corner a session, with one thread each.
 MODEL_CHECK = $(PYTHON) scripts/check_models.py --views $(HANDOFF) --top uakari_crw --rtl rtl/uakari_crw.sv --netlist $(LAYOUT_NETLIST) \
 	$(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(LIBERTY_$(corner))) \
-	--sta "sta -threads 1" --jobs $(NUM_CORES) --work $(HANDOFF_WORK)/models
+	--sta "sta -threads 1" --jobs $(NUM_CORES) --work $(HANDOFF_WORK)/models $(MODEL_BOUND)
 
 # A top with only the macro, placed in each mirrored orientation and routed to
 # ports on its edges, from the kit's LEFs, the macro's LEF and its slow model.

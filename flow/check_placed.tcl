@@ -146,6 +146,16 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 set stream [open $setup_report]
 set findings [string trim [read $stream]]
 close $stream
+
+# Spare flops have their clock pins on a tie net, so check_setup reports them
+# as unclocked. They are taken out of the findings, and every other finding stays.
+set spares [regexp -all -line {^\s*spare_\S+/CLK$} $findings]
+regsub -all -line {^\s*spare_\S+/CLK\n?} $findings {} findings
+regsub -line "^Warning: There are $spares unclocked register/latch pins\.\n?" $findings {} findings
+set findings [string trim $findings]
+if {$spares} {
+  puts "check_setup: $spares spare flops with a tied clock pin left out"
+}
 if {$findings ne ""} {
   fail "check_setup reports gaps in $setup_report"
 }

@@ -338,7 +338,10 @@ def check_court(design, settings, macros, stage, failures):
     y1 = min(row[1] for row in design["rows"])
     y2 = max(row[1] for row in design["rows"]) + ROW_HEIGHT
     area = (x2 - x1) * (y2 - y1)
-    for _, bx1, by1, bx2, by2 in design["blockages"]:
+    # A partial blockage only lowers the density that placement aims at, and leaves its rows free.
+    for kind, bx1, by1, bx2, by2 in design["blockages"]:
+        if kind == "partial":
+            continue
         area -= max(0.0, min(bx2, x2) - max(bx1, x1)) * max(0.0, min(by2, y2) - max(by1, y1))
 
     inside = 0.0

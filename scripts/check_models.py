@@ -11,7 +11,8 @@ from pathlib import Path
 from top_wrapper import WrapperError, port_declarations, wrapper_text
 
 # A model that is optimistic can hide a miss at the top, so it may differ by half the block's 10 ps
-# hold margin. A pessimistic one only costs the top margin, and may differ by 2% of the 888 ps period.
+# hold margin. A pessimistic one only costs the top margin, and may differ by 2% of the core period
+# (17.8 ps at 888 ps, 16.7 ps for the 1.2 GHz grade).
 OPTIMISTIC_PS = 5.0
 PESSIMISTIC_PS = 17.8
 
@@ -222,11 +223,14 @@ def main():
                         help="a corner and the cell libraries that time the netlist there")
     parser.add_argument("--sta", default="sta", help="timing command, one thread a session")
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once")
+    parser.add_argument("--pessimistic-ps", type=float, default=PESSIMISTIC_PS,
+                        help="largest pessimistic difference, 2%% of the core period")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--report", help="table, written only if the check passes")
     args = parser.parse_args()
 
     views, top = args.views, args.top
+    pessimistic = args.pessimistic_ps
     corners = {entry[0]: entry[1:] for entry in args.corner}
     args.work.mkdir(parents=True, exist_ok=True)
     ports = port_declarations(args.rtl, top)
@@ -288,7 +292,7 @@ def main():
                 # Positive is pessimistic: a later setup, hold or latest output, or an earlier earliest output.
                 sign = -1 if figure == "clock to output min" else 1
                 beyond = [label for label in read
-                          if not -OPTIMISTIC_PS <= sign * differences[label] <= PESSIMISTIC_PS]
+                          if not -OPTIMISTIC_PS <= sign * differences[label] <= pessimistic]
                 failures += [f"{interface}, {corner}: {figure} of {label} is {model[(label, figure)]:.1f} ps in the model "
                              f"and {flat[(label, figure)]:.1f} ps flat" for label in beyond]
                 pick = min if figure == "clock to output min" else max
@@ -302,7 +306,7 @@ def main():
     table = [header] + rows
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     text = "\n".join("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table)
-    text += (f"\nbound: {OPTIMISTIC_PS:.1f} ps optimistic and {PESSIMISTIC_PS:.1f} ps pessimistic on every port; "
+    text += (f"\nbound: {OPTIMISTIC_PS:.1f} ps optimistic and {pessimistic:.1f} ps pessimistic on every port; "
              "largest: the largest difference in the group; "
              "SRAM: the worst flat path passes an SRAM")
     print(text)

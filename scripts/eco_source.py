@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="folder of the patched copy, relative to the project")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="another period for a clock of the design file, as for a speed grade")
+    parser.add_argument("--flow", nargs=2, metavar=("CONFIG", "SDC"), help="a speed grade's flow settings and constraints")
     args = parser.parse_args()
 
     source = args.out / "src"
@@ -58,6 +59,8 @@ def main():
             sys.exit(f"eco source: no single clock {port} for --period {setting}")
         clocks[0]["period_ns"] = float(period)
         clocks[0]["target_ns"] = float(period)
+    if args.flow:
+        design["flow"] = {"config": args.flow[0], "sdc": [args.flow[1]]}
     design["files"] = [moved(path) for path in design["files"]]
     bench = design["bench"]
     for key in ("files", "inc", "data"):

@@ -10,8 +10,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 from floorplan import read_lef  # noqa: E402
 
 # Spare cells have every input on their group's tie net. They never switch, so
-# no arc through them is timed, and they are counted apart.
+# no arc through them is timed, and they are counted apart, but only where the
+# shared net is a tie cell's: a spare that an ECO wired as an inverter counts.
 SPARE = re.compile(r"^spare_")
+TIE = re.compile(r"^TIE(LO|HI)")
 
 # Statements of a flat structural netlist. An escaped name runs to the next blank.
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -49,9 +51,8 @@ def statements(text):
 
 def shared_cells(netlist, directions, blocks):
     """Standard cells with one net on two inputs, by cell; SRAMs and other blocks are left out."""
-    found = collections.Counter()
-    spares = 0
-    examples = {}
+    shared = []
+    tie_nets = set()
     modules = 0
     for line, statement in statements(Path(netlist).read_text()):
         statement = re.sub(r"^endmodule\s*", "", statement)
@@ -73,20 +74,28 @@ def shared_cells(netlist, directions, blocks):
         connections = CONNECTION.findall(body)
         if len(connections) != len(re.findall(r"(?:^|,)\s*\.\w", body)):
             raise NetlistError(f"{netlist}:{line}: unparsed connections of {instance}")
-        nets = [net.strip() for pin, net in connections
-                if directions[cell].get(pin) == "INPUT" and net.strip()]
         unknown = [pin for pin, _ in connections if pin not in directions[cell]]
         if unknown:
             raise NetlistError(f"{netlist}:{line}: {cell} has no pin {unknown[0]}")
-        if len(nets) == len(set(nets)):
-            continue
-        if SPARE.match(instance.lstrip("\\")):
+        if TIE.match(cell):
+            tie_nets.update(net.strip() for pin, net in connections if directions[cell][pin] == "OUTPUT")
+        nets = [net.strip() for pin, net in connections
+                if directions[cell].get(pin) == "INPUT" and net.strip()]
+        repeated = {net for net in nets if nets.count(net) > 1}
+        if repeated:
+            shared.append((cell, instance.lstrip("\\"), repeated))
+    if modules == 0:
+        raise NetlistError(f"{netlist}: no module")
+
+    found = collections.Counter()
+    examples = {}
+    spares = 0
+    for cell, instance, repeated in shared:
+        if SPARE.match(instance) and repeated <= tie_nets:
             spares += 1
             continue
         found[cell] += 1
         examples.setdefault(cell, instance)
-    if modules == 0:
-        raise NetlistError(f"{netlist}: no module")
     return found, examples, spares
 
 
