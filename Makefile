@@ -28,7 +28,7 @@ SIGNOFF_CONFIG = signoff/uakari_crw_1200.toml
 SOURCE_STAGE = eco-source
 ECO_SOURCE_OPTIONS = --period clk=0.833 --flow $(FLOW_CONFIG) $(SDC_STEM)_func.sdc
 SYNTH_SETTINGS = SYNTH_SDC=$(abspath $(SDC_STEM)_func.sdc) $(GRADE_1200_SYNTH)
-GRADE_PLACE_TCL = spare_cells.tcl detail_place_1200.tcl released_pins.tcl court_density.tcl
+GRADE_PLACE_TCL = spare_cells.tcl detail_place_1200.tcl released_pins.tcl court_density.tcl port_buffers.tcl
 GRADE_PLACE_FILES = views/uakari_crw.lef
 # Synthesis would take these kinds with one net on two inputs, which sign-off times
 # as if the inputs switched one at a time. Repair must not bring them back.

@@ -10,10 +10,18 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/released_pins.tcl
 export RELEASED_PINS_LEF = $(REPO_DIR)/views/uakari_crw.lef
 
 # BANK COURT
-# The rows between the bank columns are held to 62% in global placement, below
-# the floorplan's bound of 67%, which the grade's larger writer passed (68.4%).
+# The grade's larger writer packed the rows between the bank columns to 68.4%
+# at global placement, over the floorplan's bound of 67%. A partial blockage
+# with the placer's density at 70% holds them to about 50% by the floorplan
+# check's count, which takes only cells over free rows. At 62 and 66 the court
+# came out at 47% and 50%, with worst setup at +20.8 and +8.6 ps against +32.5.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/court_density.tcl
-export COURT_PLACE_DENSITY = 62
+export COURT_PLACE_DENSITY = 70
+
+# PORT BUFFERS
+# Inputs that placement left without a buffer get one of the kind that the
+# flow's port buffering takes, and every port buffer is kept from repair.
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_SL
 
 # SPARE CELLS
 # Groups of ten (a tie cell, a scan flop and eight gates) on a 9 x 7 grid over

@@ -7,5 +7,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source [file join $hook_dir port_buffers.tcl]
 source [file join $hook_dir spare_cells.tcl]
 source [file join $hook_dir hold_room.tcl]
