@@ -54,14 +54,18 @@ def main():
             log.write(f"killed after {args.wall} s\n")
             return 124
 
-    # The status file reads 'stopped 0' and 'timeout T' after a run that reached its time limit.
+    # The status file reads 'stopped 0' and 'timeout T' after a run that reached its time limit,
+    # where T is the time of the last event before the limit. Where the clock's edges do not fall
+    # on whole nanoseconds (0.833 ns), T lies up to one half period short of the limit.
     try:
         with open(status) as handle:
             lines = handle.read().split("\n")
     except OSError:
         lines = []
     if result.returncode != 0 and args.stop_ps is not None and len(lines) > 1:
-        if lines[0].strip() == "stopped 0" and lines[1].strip() == f"timeout {args.stop_ps}":
+        ended = lines[1].split()
+        if lines[0].strip() == "stopped 0" and len(ended) == 2 and ended[0] == "timeout" and ended[1].isdigit() \
+                and args.stop_ps - 1000 < int(ended[1]) <= args.stop_ps:
             return 0
     return result.returncode
 
