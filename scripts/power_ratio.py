@@ -37,11 +37,14 @@ def window(lines, name):
 
 
 def net_activity(path, duration):
-    """State durations and toggles of the nets directly in the design's scope."""
+    """State durations and toggles of the nets directly in the design's scope, and the window's length.
+    The simulator ends the window at its last event before the stop, which with a clock period that is
+    not a whole number of nanoseconds can lie up to a half period short of it."""
     lines = Path(path).read_text().splitlines()
     found = re.search(r"^\(DURATION (\d+)\)$", "\n".join(lines[:20]), re.M)
-    if not found or int(found.group(1)) != duration:
+    if not found or not duration - 1000 < int(found.group(1)) <= duration:
         raise CheckError(f"{path}: duration {found.group(1) if found else 'missing'}, expected {duration} ps")
+    duration = int(found.group(1))
     scope = [f"(INSTANCE {name}" for name in SCOPE] + ["(NET"]
     nets = {}
     depth = 0
@@ -55,7 +58,7 @@ def net_activity(path, duration):
         nets[re.sub(r"\\(.)", r"\1", entry.group(1))] = entry.groups()[1:]
     if not nets:
         raise CheckError(f"{path}: no nets under {'/'.join(SCOPE)}")
-    return nets
+    return nets, duration
 
 
 def write_pin_activity(netlist, nets, duration, path):
@@ -116,8 +119,9 @@ def activity(args, netlist, files, name, plusargs):
     if code != 0:
         raise CheckError(f"{name} window run failed, see {work / name}_window.log")
     pins_file = work / f"{name}.saif"
-    write_pin_activity(netlist, net_activity(nets_file, end - start), end - start, pins_file)
-    return pins_file, end - start
+    nets, duration = net_activity(nets_file, end - start)
+    write_pin_activity(netlist, nets, duration, pins_file)
+    return pins_file, duration
 
 
 def power(args, saifs, drivers):
