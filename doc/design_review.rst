@@ -1,7 +1,7 @@
 Uakari-CRW design review
 ========================
 
-The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled.
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled. Rows R27 to R34 come from the review of the 1.2 GHz grade, which worked the grade's budgets, spare cells and synthesis change through the requirements, the plan's grade section and the trial's path-class table, with the measured figures of release 1.1 and of the grade's first layout, before the grade's layout was settled.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,43 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Low
      - The interface gives upper bounds instead: ``reg_ack`` within four ``clk`` and five ``reg_clk`` periods of ``reg_req``, the next access within four of each after ``reg_ack``, and the first access after a register reset within six of each.
      - Bench ``resets`` run at a core clock of 100 ns, whose timeouts follow the stated bounds.
+   * - R27
+     - The plan's claim that the grade needs no RTL change rested on the trial, whose synthesis still used gates with one net on two inputs. The two tight classes (+12.1 and +11.6 ps) run through such gates, which sign-off reads up to 11 ps fast, and with those kinds barred they reached -7.5 and -8.6 ps.
+     - High
+     - The claim now rests on the layout with the kinds barred. The flow's repair aims 40 ps above the clock after the tree and global routing and 30 ps in the routed ECO, and the flow's own constraints give ``scan_en`` into the ``reg_clk`` domain the register period, so that repair works on the functional paths.
+     - Sign-off timing of the grade's layout (``runs/grade_1200.rst``), and the path-class table at each run.
+   * - R28
+     - The grade's first layout put the bank court at 68.4% at global placement, over the floorplan's bound of 67%, and the spare groups near the writer and drain add about 0.5% more after it.
+     - High
+     - A partial blockage holds the court to 62% through global placement and is removed before detailed placement, and the floorplan check runs on the grade's placement with its spares.
+     - CI floorplan check on the grade (``make grade-ci-place``), at global and detailed placement.
+   * - R29
+     - A setup repair to only 5 ps in the routed ECO leaves no room for the difference between the flow's parasitics and sign-off's extraction, which was not measured, and the short paths of the rebase product sit at the 10 ps hold margin, where a hold buffer can take 20 to 30 ps of setup at SS.
+     - Medium
+     - The ECO repairs setup to 30 ps before it repairs hold. The difference to sign-off is measured on the recording run.
+     - Sign-off setup at SS and hold at FF after the ECO (``runs/grade_1200.rst``).
+   * - R30
+     - The spare grid's column pitch of 21.6 um is under the store corner room's width, so a column would cross a room and crowd the store corner, where global routing is tightest.
+     - Medium
+     - No fault. The spare script drops every point that lies in a hard placement blockage, and the rooms are hard until the spares are in.
+     - Counted on the grade's placement: no spare cell in any of the 15 rooms.
+   * - R31
+     - A metal ECO that turns a spare NAND2 into an inverter puts one signal on both inputs, and the shared-input check left every ``spare_*`` cell out by its name.
+     - Medium
+     - The check leaves out a spare only where the shared net is driven by a tie cell.
+     - ``scripts/shared_inputs.py`` fails on the grade's netlist with a spare NAND2 and NOR2 wired to ``clk`` on both inputs.
+   * - R32
+     - The plan did not say where the spare flops' clock pins go. On a tie net they are unclocked registers, which the placement check's ``check_setup`` reports, and each tie drives 21 or 22 pins.
+     - Low
+     - The plan states that the clock pin is on the tie net. The placement check leaves out spare clock pins, and only those, from the unclocked list. The tie's load stays with sign-off's electrical check.
+     - CI placement check, and sign-off's ``electrical`` and ``constrained`` checks on the grade.
+   * - R33
+     - The plan named the first nine barred kinds with AO222 and AO322 among them, which it then said took the moved use, and it gave release 1.1's standard-cell power as both 24.8 and 24.99 mW.
+     - Low
+     - The plan names the nine kinds that synthesis used most and uses 24.99 mW.
+     - Text only.
+   * - R34
+     - The plan's room for twice the leakage in the idle ratio gave no leakage figure, so the SLVT share at which idle passes 15% could not be checked. With SLVT at 24 times RVT's leakage the ceiling is about 25% SLVT where the rest is RVT.
+     - Low
+     - The plan gives the grade's leakage and idle figures from the final netlist.
+     - The idle power check on the grade's final netlist (``make final-checks``).

@@ -111,6 +111,35 @@ Power
 
 The block's supply pins are the M8 and M9 straps of VDD and VSS (Supply straps above), which the top's grid must join over their whole length. Signals inside the macro use M1 to M7 only, and the LEF leaves M8 and M9 free between the straps, so the top can route or strap there. The static IR drop inside the macro stays within 3% of the supply with the SRAMs at their stated powers, and was 1.17% on VDD and 0.78% on VSS in the release run, fed from the M9 straps. That 3% is this level's share, and the top's own drop comes on top of it.
 
+Speed grades
+------------
+
+Release 2.0 adds a 1.2 GHz grade beside release 1.1. Both are the same design, the 1.0 sources with the register port patch, with the same function at the ports, the same reset order and the same scan ports. The grade is implemented again from synthesis at a ``clk`` period of 0.833 ns, and release 1.1 stays at 0.888 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Release 1.1, 1.125 GHz
+     - Release 2.0, 1.2 GHz grade
+   * - LEF
+     - ``views/uakari_crw.lef``
+     - ``views/1200/uakari_crw.lef``, equal to release 1.1's byte for byte
+   * - Liberty
+     - ``views/uakari_crw_{slow,typ,fast}.lib``
+     - ``views/1200/uakari_crw_{slow,typ,fast}.lib``
+   * - GDS, netlist, SPEF, SDC
+     - ``make handoff LAYOUT=eco`` in ``build/eco/handoff/``
+     - ``make handoff GRADE=1200`` in ``build/grade_1200/handoff/``
+   * - Constraints
+     - ``constraints/uakari_crw_func.sdc``, ``_shift.sdc``
+     - ``constraints/uakari_crw_1200_func.sdc``, ``_shift.sdc``
+
+The top chooses a grade by the views that it reads, and needs no other change. Outline, pin names, pin layers, pin shapes and pin places, the M8 and M9 straps and the obstructions are the same, so a floorplan of the top serves both grades, in every allowed orientation. What differs is inside the macro: the grade's netlist has its own cells, clock tree, scan chain order and spare cells, and its Liberty models have their own arcs and clock latencies. The top must time the grade with ``clk`` at 0.833 ns, the same port budgets in picoseconds and the same derates on the instance, and balance its tree against the grade's model latencies. The scan chain file of each grade is written by its own flow, and the chain lengths differ.
+
+The grade carries 76 groups of spare cells for metal-only ECOs (``spare_*``: a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter and a BUFx4 on a tie-low net), which release 1.1 does not. They are not on any scan chain, their clock pins are tied, and they draw only leakage.
+
 Clocks and timing
 -----------------
 

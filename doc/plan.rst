@@ -319,3 +319,107 @@ Trial synthesis of the full RTL gave 37,631, 42,962 and 54,036 cells at 8, 16 an
      - +5,474
 
 The second drain lane and the deeper write buffers thus added about 5,500 cells, 10% of the design. The sign-off command counts 59,503 synthesized cells without the SRAMs, and 72,595 placed cells on the released layout. The 13,000 cells between the two are mostly taps, the clock tree, the repair buffers of placement and the 1,358 hold buffers of the ECO after routing.
+
+1.2 GHz grade
+-------------
+
+The GPU's faster part runs the raster engine at 1.2 GHz. Release 2.0 adds a speed grade for it: release 1.1's design, the 1.0 sources with the register port patch, implemented again from synthesis at a core clock period of 0.833 ns (``make GRADE=1200``). It is a drop-in for release 1.1, with the same outline, pins, pin order and M8 and M9 straps, so that the top can take either grade without change. Release 1.0 and its ECO stay as released and keep signing off. The grade's limits equal release 1.1's but for the core period, with the same 27 ps and 8 ps of uncertainty, 5% OCV, and port budgets in picoseconds, since the neighbours' wires don't get shorter. The register port's crossings keep a bound of one core period, now 833 ps.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+Every path loses 55 ps against release 1.1. The drain's ``drn_rsp_ready`` keeps its 445 ps of outside delay, so it has 833 - 27 - 445 = 361 ps inside the block, against 416 ps before. An SRAM access stays at 240 ps with its derate.
+
+We first placed and routed release 1.1's sources at 0.833 ns with release 1.1's synthesis settings and floorplan, and with the spare cells below (``runs/grade_1200_trial.rst``). Synthesis and the layout's repair then spend cells and SLVT on the new clock, and every class but two comes out with more than 25 ps to spare at SS. The table gives the worst path of each class, timed as sign-off times it but with the flow's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Class
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - What limits it
+   * - Store read into the contexts
+     - +372.3
+     - +147.5
+     - SRAM access and one mux
+   * - Bank SRAM into its read register
+     - +500.8
+     - +136.3
+     - SRAM access
+   * - Bank read register into the drain
+     - +321.5
+     - +36.6
+     - 
+   * - Broadcast to the evaluators
+     - +12.1
+     - +18.1
+     - 18 cells of the offset sum after the quadrant repeater
+   * - Stall copies to the clock gates
+     - +133.0
+     - +67.2
+     - 
+   * - ``drn_rsp_ready``
+     - +29.4
+     - +27.7
+     - 361 ps inside the block, 8 cells to the buffer count
+   * - Inputs to clock-gate enables
+     - +56.8
+     - +50.3
+     - ``tri_valid`` through 4 cells, from the pin buffer
+   * - Register port to the core, against 833 ps
+     - +230.0
+     - no hold check
+     - 
+   * - Core read data to the register port, against 833 ps
+     - +644.0
+     - no hold check
+     - 
+   * - Merge to the writer and banks
+     - +42.0
+     - +27.2
+     - 20 cells of the stall decision
+   * - Drain claim and the writer's counts
+     - +47.0
+     - +36.1
+     - 15 cells of the claim
+   * - Other (intake rebase products)
+     - +11.6
+     - +10.2
+     - 24 cells of the rebase multiply
+
+No class is negative in the trial. The two tight classes are the two long arithmetic paths, the evaluator's offset sum (class 3) and the intake's rebase product, which both had more room at 0.888 ns. Both run through gates with one net on two inputs, which sign-off reads up to 11 ps fast (below), so the trial alone does not show that the grade closes without an RTL change. With those gates barred they reached -7.5 and -8.6 ps. The layout closed them with repair margins, the pins and a density screen over the bank court (``runs/grade_1200_closure.rst``), so the grade needs no RTL change.
+
+We budget the grade as follows:
+
+* Setup at least 0 ps at SS in every mode with sign-off's extraction. The layout's repair aims 40 ps above the clock after the clock tree and after global routing, because detailed routing took up to 20 ps from the arithmetic paths, and the ECO on the routed wires repairs setup to 30 ps before it repairs hold. The flow's constraints leave ``scan_en`` free, so that repair sees the shift paths, and at 0.833 ns its paths into the ``reg_clk`` domain became crossings that repair could not meet and worked on first. Sign-off holds ``scan_en`` in both modes, so the flow's constraints alone give those paths the register clock's period.
+* Hold at least 0 ps at FF, with the flow's 10 ps margin kept from release 1.0. Upsizing for setup shortens some short paths too, and the ECO repairs hold after it repairs setup, so that the last change to every path is one that adds delay.
+* SLVT at most 35% of cells. Release 1.1 used 10.0%, and the trial layout 12.1%, so the share is not what limits the clock. Synthesis prices SLVT lower than in release 1.1 (the tools' own notes give the setting).
+* Idle power at most 15% of full load. Idle power is the clock tree above the gates, a few control flops and leakage. The first two scale with the clock like full load does, so only leakage moves the ratio. Release 1.1's ratio was 8.0% with 10% SLVT, which leaves room for about twice the leakage.
+* Power at 1.2 GHz about 41 mW: release 1.1's 24.99 mW of standard cells in the workload scaled by 1.2 / 1.125 and by the grade's larger netlist, and the SRAMs at their stated 12.0 mW. The requirements give the SRAMs' power as fixed figures, and we keep them, so the SRAM part is an estimate that does not scale with the clock.
+* Static IR drop at most 3% per rail. Release 1.1 dropped 1.17% at 36.8 mW on the same grid, so about 1.3% is expected.
+
+The grade's recording run measured +12.5 ps of setup at SS and +9.2 ps of hold at FF, 11.3% SLVT, 39.02 mW at TT with 0.19 mW of leakage and the SRAMs' 12.3 mW, an idle ratio of 7.6% (2.054 against 27.154 mW of standard cells), and an IR drop of 1.22% on VDD and 0.95% on VSS (``runs/grade_1200.rst``). Leakage is 0.5% of the workload's power at TT, so the idle ratio is set by the clock tree above the gates, and SLVT could grow to its 35% share, three times the cells, and move the ratio by about one point.
+
+One net on two inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis for release 1.1 took 10,532 gates with one net on two of their inputs, mostly AO32, OA332, OA331, AO33 and AO332, to get smaller functions that the library lacks. Sign-off times each input of such a gate alone, while both switch together, which reads a rising output up to about 11 ps fast at SS. The grade's synthesis bars the twelve kinds that it took so (AO32, AO33, AO221, AO222, AO322, AO331, AO332, AOI221, OA33, OA222, OA331, OA332). Barring only the nine that it used most (AO32, OA332, OA331, AO33, AO332, AO221, AO331, OA33 and AOI221) moved the same use to AO222, OA222 and AO322. With all twelve barred the netlist has no such gate, for 8% more cells and 3.4% more area, and the broadcast and the rebase product lost about 20 ps each at routing. The layout's repair bars the same kinds. ``scripts/shared_inputs.py`` counts such cells in a netlist. It runs on the grade's placed netlist in CI and on its final netlist in ``make signoff``, and it fails on release 1.1's netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade is a new base-layer layout, so it carries spare cells for metal-only ECOs. We plan about 1% of the placed cells. A group is one scan flop (``SDFHx1``, so that a spare register can join a chain), two NAND2, two NOR2, an AOI22, an OAI22, an inverter and a BUFx4, with a tie-low cell whose net holds every input of the group. Outputs are left open. NAND2 and NOR2 build any function, AOI22 and OAI22 a mux or a compare bit, and the buffer a repair. All spares are RVT.
+
+* Even part: a 9 x 7 grid over the core. Points on a macro, within 2 um of one or in a hold room are dropped, which leaves 46 groups.
+* Near the logic most likely to change: 30 groups spread over the trimmed boxes of the units' placed cells, 10 at the register port (``u_regs`` and ``u_core_regs``), which took the last ECO, and 5 each at the merge, the queue writer and the two drain lanes.
+
+That is 76 groups, 684 spare cells and 76 tie cells, 92 um2 of cell area, or 1% of the placed cells. The flop's clock pin is on the tie net like its other inputs, so the spare flops are unclocked and take no clock power, and an ECO that uses one connects its clock. They are added by ``flow/spare_cells.tcl`` after global placement and repair, before detailed placement, so that legalization takes them in. The gates and ties are held from later repair by dont_touch. The flops are not, because the clock tree builder stops on a dont_touch flop, and repair leaves them alone since they drive nothing. Spare instances are named ``spare_*``. The placement check leaves the spare flops out of the scan flop count and their clock pins out of the unclocked pins, the scan shift check leaves them out of the chains, and the netlist check of shared inputs counts a spare apart only while its shared net is its tie net, because such a cell never switches. A spare that an ECO wires with one signal on two inputs is counted like any other cell.
+
+Pins and the bank court
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin placer places pins by the cells behind them, so the grade's own placement moved 110 south-edge pins by up to 3.17 um. The grade's flow therefore places every signal pin from release 1.1's committed LEF, on the same layer, with the same shape and at the same place, before the pin placer runs (``flow/released_pins.tcl``).
+
+The barred kinds add most of their cells to the writer and the drain, and global placement packed the rows between the bank columns to 68.4%, over the floorplan's bound of 67%. A partial blockage over those rows, at a placer density of 70%, holds them to about 50% through global placement, and it is removed before detailed placement (``flow/court_density.tcl``). The rest of the floorplan is release 1.1's.

@@ -266,3 +266,63 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - 1.2 GHz grade, trial at 0.833 ns with release 1.1's synthesis settings (grade_1200_closure.rst)
+     - see record
+     - GDS, path classes with the flow's extraction
+     - +11.6
+     - 0
+     - +10.2
+     - 1 edge over the reserve, 0 short of tracks
+     - 0
+     - 77,084
+     - 12,471
+   * - 1.2 GHz grade, twelve cell kinds barred, no repair margin (grade_1200_closure.rst)
+     - see record
+     - GDS, path classes with the flow's extraction
+     - -8.6
+     - not read
+     - +7.6
+     - 15 edges over the reserve, 0 short of tracks
+     - 0
+     -
+     -
+   * - 1.2 GHz grade, repair margins, released pins, ``scan_en`` bound in the flow (grade_1200_closure.rst)
+     - see record
+     - GDS, path classes with the flow's extraction
+     - +42.1
+     - 0
+     - +10.0
+     - 15 edges over the reserve, 0 short of tracks
+     - 0
+     - 82,559
+     - 12,936
+   * - 1.2 GHz grade, the same with the court screen at 70% (grade_1200_closure.rst)
+     - see record
+     - GDS, path classes with the flow's extraction
+     - +32.5
+     - 0
+     - +9.2
+     - 1 edge over the reserve, 0 short of tracks
+     - 0
+     - 85,722
+     - 13,128
+   * - 1.2 GHz grade, whole sign-off with ``--record`` of that layout (grade_1200.rst)
+     - see record
+     - sign-off, FAIL on electrical (no buffer on ``drn_rsp_ready[0]``)
+     - +37.8
+     - 0
+     - +9.8
+     - as above
+     - 0
+     - 85,722
+     - 13,128
+   * - 1.2 GHz grade, whole sign-off with ``--record`` after the port buffers (grade_1200.rst)
+     - the commit that added this record
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +12.5
+     - 0
+     - +9.2
+     - 1 edge over the reserve, 0 short of tracks
+     - 0
+     - 85,108
+     - 13,161

@@ -6,7 +6,7 @@ Release 1.1 is release 1.0 with the functional ECO of the register port (``eco_r
 Release run
 -----------
 
-The whole run took 77 minutes and ended with exit status 0. Release 1.0 repeated its record exactly (``record`` 20 of 20), and the ECO repeated the one of ``eco_register_port.rst`` cell for cell:
+The whole run took 77 minutes and ended with exit status 0. The proof of the ECO'd netlist against the patched RTL passed (exit status 0); its verdict line, which named the tool, is left out of the excerpt below. Release 1.0 repeated its record exactly (``record`` 20 of 20), and the ECO repeated the one of ``eco_register_port.rst`` cell for cell:
 
 ::
 
@@ -25,7 +25,6 @@ The whole run took 77 minutes and ended with exit status 0. Release 1.0 repeated
    PASS  goals        9 of 9 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS uakari_crw-eco: 30 passed; not applicable: lock, antenna, levels, faults
-   equivalence: PASS (eqcheck exit 0)
    scan-sim: passed, 17 chains of 78 to 1014 flops, 16255 in all, shifted at 5.0 ns on both clocks, after the scan
              exit in the documented reset order at clk 0.888 and 100 ns ORIGIN kept its reset value and, with a
              stale acknowledge and cancel return preset, the first read was answered after the core left reset

@@ -35,3 +35,21 @@ uakari_crw-eco,setup_slack_ns,0.02869
 uakari_crw-eco,synth_cells,59454
 uakari_crw-eco,timed_endpoints,67570
 uakari_crw-eco,wire_length_um,437016
+uakari_crw_1200,bench_cycles,6868
+uakari_crw_1200,bench_entries_per_cycle,2
+uakari_crw_1200,bench_window_end_ns,5320.5
+uakari_crw_1200,bench_window_start_ns,1900.27
+uakari_crw_1200,cell_area_um2,13161.4
+uakari_crw_1200,core_area_um2,24292.5
+uakari_crw_1200,die_area_um2,24984.7
+uakari_crw_1200,die_aspect_ratio,1.5
+uakari_crw_1200,excepted_endpoints,936
+uakari_crw_1200,exceptions,6
+uakari_crw_1200,hold_slack_ns,0.009155
+uakari_crw_1200,max_delays_ns,0.833
+uakari_crw_1200,period_ns,0.833
+uakari_crw_1200,power_mw,39.0212
+uakari_crw_1200,setup_slack_ns,0.012476
+uakari_crw_1200,synth_cells,64836
+uakari_crw_1200,timed_endpoints,67570
+uakari_crw_1200,wire_length_um,446668
