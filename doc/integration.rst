@@ -151,7 +151,7 @@ Clocks and timing
      - Period
      - Notes
    * - ``clk``
-     - 888 ps
+     - 888 ps, 833 ps in the 1.2 GHz grade
      - SS 0.63 V 100 C with 5% OCV, 27 ps setup and 8 ps hold uncertainty
    * - ``reg_clk``
      - 4.0 ns
@@ -284,7 +284,7 @@ The setup and hold checks of the models already hold the 5% derates of the block
 
 The hand-off check compares each model with flat timing of the same layout and its parasitics at that corner, one corner a session. Every port delay is set to zero against the port's clock, without uncertainty, and the derates above are applied in both. An input's setup is then the period less its setup slack and its hold is minus its hold slack, and an output's clock to output is its arrival. The scan ports are read in shift with ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose SE is held at 1.
 
-A model that is optimistic (an earlier setup or hold requirement, or a later earliest output) can hide a miss at the top, so it may differ from flat timing by at most 5 ps, half the 10 ps hold margin that the block's repair keeps. A model that is pessimistic only costs the top margin, and may differ by up to 17.8 ps, 2% of the 888 ps period. On the released layout every optimistic difference is within 3.3 ps. The setup stream's setup is pessimistic by up to 11.7 ps at SS on some ``tri_data`` bits. On 74 of them, synthesis drives inputs A2 and A3 of one AO32 gate in the intake from the same buffered port net. The timer in which the models are written takes two such inputs as switching together, which slows the gate's rising output by up to 11.3 ps at SS, and OpenSTA, which the hand-off check and the block's sign-off use, times each input alone. With that behaviour turned off in a scratch copy, the slow model of ``tri_data[186]`` matched flat timing within 0.2 ps, and every other term of the arc (clock insertion, table points, port slew) agreed within 0.6 ps. The models keep this margin, because two series transistors that turn on together are slower than the library's single-input arc.
+A model that is optimistic (an earlier setup or hold requirement, or a later earliest output) can hide a miss at the top, so it may differ from flat timing by at most 5 ps, half the 10 ps hold margin that the block's repair keeps. A model that is pessimistic only costs the top margin, and may differ by up to 2% of the core period, 17.8 ps in release 1.1 and 16.7 ps in the grade. On the released layout every optimistic difference is within 3.3 ps. The setup stream's setup is pessimistic by up to 11.7 ps at SS on some ``tri_data`` bits. On 74 of them, synthesis drives inputs A2 and A3 of one AO32 gate in the intake from the same buffered port net. The timer in which the models are written takes two such inputs as switching together, which slows the gate's rising output by up to 11.3 ps at SS, and OpenSTA, which the hand-off check and the block's sign-off use, times each input alone. With that behaviour turned off in a scratch copy, the slow model of ``tri_data[186]`` matched flat timing within 0.2 ps, and every other term of the arc (clock insertion, table points, port slew) agreed within 0.6 ps. The models keep this margin, because two series transistors that turn on together are slower than the library's single-input arc. The grade's netlist has no such gate, and its setup stream models are within 0.6 ps of flat timing.
 
 .. list-table:: Largest difference from flat timing over the three corners, model less flat, on the released layout
    :header-rows: 1
@@ -325,7 +325,7 @@ A model that is optimistic (an earlier setup or hold requirement, or a later ear
 
 The check traces the worst port of each interface at each corner, and none of those paths passes an SRAM. The SRAMs' typical-only views therefore set none of the port figures above, and enter the models only through figures of the whole macro, the minimum period of ``clk`` and the clock-tree latencies, which count as estimates at SS and FF.
 
-The models leave out the crossings between ``clk`` and ``reg_clk`` inside the macro. The block's constraints bound them (888 ps, no hold check) and its sign-off times them, so the top needs no exception for them.
+The models leave out the crossings between ``clk`` and ``reg_clk`` inside the macro. The block's constraints bound them (one core period, no hold check) and its sign-off times them, so the top needs no exception for them.
 
 Drain rate
 ----------

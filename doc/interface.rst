@@ -21,7 +21,7 @@ Every port is registered next to its pin. Every input is sampled on the rising e
    * - ``clk``
      - in
      -
-     - Core clock, 888 ps.
+     - Core clock, 888 ps in release 1.1 and 833 ps in the 1.2 GHz grade.
    * - ``rst_n``
      - in
      - ``clk``
@@ -239,7 +239,7 @@ Register port
 
 A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles at the specified clocks, because it crosses to the core clock and back.
 
-The port carries each access to the core as a request, which the core acknowledges once it has carried the access out. The port drops the request when the acknowledge arrives and raises ``reg_ack`` at the same edge. It holds ``reg_ack`` until it samples ``reg_req`` low, and raises it only for an access that it started itself. The core drops its acknowledge once it has seen the request low, and the port starts the next access only after that acknowledge has fallen, so the core has always seen one access end before the next begins. From the edge that samples ``reg_req`` high, ``reg_ack`` rises within four ``clk`` and five ``reg_clk`` periods. After ``reg_ack`` rises, the port starts no access until the core's acknowledge has fallen, at most four ``clk`` and four ``reg_clk`` periods later. Every rule in this section and under Reset holds for any ``clk`` period of 888 ps or more against any ``reg_clk`` period of 4 ns or more.
+The port carries each access to the core as a request, which the core acknowledges once it has carried the access out. The port drops the request when the acknowledge arrives and raises ``reg_ack`` at the same edge. It holds ``reg_ack`` until it samples ``reg_req`` low, and raises it only for an access that it started itself. The core drops its acknowledge once it has seen the request low, and the port starts the next access only after that acknowledge has fallen, so the core has always seen one access end before the next begins. From the edge that samples ``reg_req`` high, ``reg_ack`` rises within four ``clk`` and five ``reg_clk`` periods. After ``reg_ack`` rises, the port starts no access until the core's acknowledge has fallen, at most four ``clk`` and four ``reg_clk`` periods later. Every rule in this section and under Reset holds for any ``clk`` period of 833 ps or more against any ``reg_clk`` period of 4 ns or more.
 
 .. list-table:: Registers
    :header-rows: 1
