@@ -326,3 +326,23 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 85,108
      - 13,161
+   * - ``make signoff`` from a clean checkout beside the locked files, release 2.0 (release_2_0.rst)
+     - 3376b2a
+     - release 1.0 SIGNOFF PASS (29 checks), ECO SIGNOFF PASS (31), grade SIGNOFF PASS (31), each with ``--release``; proofs, own checks and both hand-off checks passed
+     - +12.5 (grade), +28.7 (1.0 and 1.1)
+     - 0
+     - +9.2 (grade), +8.9
+     - 1 edge over the reserve, 0 short of tracks (grade)
+     - 0
+     - 85,108 (grade)
+     - 13,161 (grade)
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, while the release run shared the machine
+     - 3376b2a
+     - ci: 9 passed, 0 failed, 20.4 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
