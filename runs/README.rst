@@ -346,3 +346,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, alone on the machine
+     - 0dbed20
+     - ci: 9 passed, 0 failed, 15.4 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

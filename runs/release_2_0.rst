@@ -66,7 +66,7 @@ The sign-off command samples some checks, and says so in its notes:
 CI
 --
 
-``make ci`` from a fresh clone of commit 3376b2a beside the locked files, with an empty home folder and ``CI=true``, passed with ``ci: 9 passed, 0 failed`` in 20.4 minutes. It ran while the release run was building and signing off release 1.0 on the same machine, and took 14.8 minutes on its own for release 1.1, with five fewer steps.
+``make ci`` from a fresh clone of commit 3376b2a beside the locked files, with an empty home folder and ``CI=true``, passed with ``ci: 9 passed, 0 failed`` in 20.4 minutes, while the release run was building and signing off release 1.0 on the same machine. On its own, from a fresh clone of commit 0dbed20, which adds only documents, it passed in 15.4 minutes.
 
 Not checked
 -----------
