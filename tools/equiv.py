@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--stages", help="stages of the synthesis run (default: stages beside the netlist)")
     parser.add_argument("--files", default=os.path.join(ROOT, "rtl", "files.f"), help="RTL file list")
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
+    parser.add_argument("--register", action="append", default=[], metavar="INSTANCE=REGISTER",
+                        help="a flop of the netlist, such as a spare taken by an ECO, that holds this RTL register")
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
@@ -82,6 +84,19 @@ def main():
     # CANDIDATE
     with open(args.netlist) as handle:
         netlist = without_scan_outputs(handle.read())
+
+    # A spare flop keeps its layout name, so it takes the name that synthesis gives its register here.
+    # Without it the search had not paired the register after 13 minutes.
+    with open(os.path.join(os.path.dirname(os.path.abspath(stages)), TOP + ".v")) as handle:
+        synthesized = handle.read()
+    for pair in args.register:
+        instance, _, register = pair.partition("=")
+        names = sorted(set(re.findall(r"\\(" + re.escape(register) + r"\$\S+)\s", synthesized)))
+        if len(names) != 1:
+            raise SystemExit(f"equivalence: register {register} is {len(names)} flops of the synthesized netlist, not one")
+        netlist, count = re.subn(r"(?m)^(\s*\w+\s+)" + re.escape(instance) + r"(\s)", r"\g<1>\\" + names[0] + r" \2", netlist)
+        if count != 1:
+            raise SystemExit(f"equivalence: {count} instances named {instance} in the netlist, not one")
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
     shutil.copytree(stages, os.path.join(inputs, "stages"))
