@@ -259,7 +259,7 @@ The port carries each access to the core as a request, which the core acknowledg
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` busy: an accepted triangle has entries that are not yet in their queues, or has not been classified. Other bits read 0.
+     - ``[0]`` busy: an accepted triangle has entries that are not yet in their queues, or has not been classified. ``[1]`` input_wait: ``tri_valid`` was high and ``tri_ready`` low at a ``clk`` edge since the previous ``STATUS`` read, read clears (release 2.1 only, below). Other bits read 0.
    * - 0x4 to 0x7
      - ``STALL0`` to ``STALL3``
      - RO, write clears
@@ -269,6 +269,8 @@ The port carries each access to the core as a request, which the core acknowledg
 Other addresses read 0 and ignore writes. ``reg_rdata`` is zero while ``reg_ack`` is low, and after a write. A read returns a value that the register held at some edge during the access.
 
 A write to ``ORIGIN`` takes effect at one core clock edge during the access. A triangle accepted at or before that edge uses the old origin, and every later one the new. A triangle accepted before ``reg_req`` rises therefore uses the old origin, one accepted after ``reg_ack`` rises the new one, and the order is free for a triangle accepted in between. A change of origin never waits for the pipeline to drain. The origin is taken with the triangle at the edge that accepts it, so a triangle that waits inside the block behind a full store keeps the origin that it was accepted with.
+
+Release 2.1, the 1.2 GHz grade's metal-only change, adds ``STATUS[1]``, input_wait, which tells the driver whether the setup unit was held back between two polls. A read of ``STATUS`` takes its value at one ``clk`` edge during the access, its read edge, which comes after the ``reg_clk`` edge that samples ``reg_req`` high and before the ``reg_clk`` edge at which ``reg_ack`` rises. input_wait reads 1 if ``tri_valid`` was high and ``tri_ready`` low at some ``clk`` edge from the read edge of the previous ``STATUS`` read, included, to this read's edge, excluded. The read edge clears the bit, and a wait at the read edge itself is reported by the next ``STATUS`` read. Every edge with ``tri_valid`` high and ``tri_ready`` low is therefore reported by exactly one ``STATUS`` read that completes, apart from the cases under Reset. At the ports, a wait at a ``clk`` edge before the ``reg_clk`` edge that samples ``reg_req`` high is reported by this read or an earlier one, and a wait at or after the ``reg_clk`` edge at which ``reg_ack`` rises by a later one. For a wait in between the order is free: this read or the next reports it, never both. Reads of other addresses and writes to ``STATUS`` leave the bit as it is. Releases 1.1 and 2.0 have no input_wait, and their ``STATUS[1]`` reads 0 as if no wait had happened.
 
 The tiles are spread over four queue banks, and tile (tx, ty) is in bank {ty[0] ^ tx[1], tx[0] ^ ty[1]}, read as a two-bit number. A stall cycle counts once in the counter of every bank that caused it. A counter that is being incremented when a write clears it reads either 0 or 1 afterwards.
 
@@ -282,6 +284,8 @@ A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline
 The core's read snapshot, its acknowledge and the synchronizers of both sides are outside the core reset. Let edges m and n be as above. A register access that meets a core reset is carried out, and ``reg_ack`` rises only once the core has answered it. An access whose request reaches the core while the core is in reset waits until edge n + 2 and is then carried out against the reset state. A read returns a value that the register held at some edge during the access, which may be the value from before the reset or its reset value. A write whose ``reg_ack`` rises before edge m is finished, and the reset clears what it wrote. A write whose ``reg_ack`` rises after edge n + 2 takes effect after the reset, also when the core had already carried it out before the reset. For a write whose ``reg_ack`` rises between the two, either outcome can happen.
 
 A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and its result never depends on the abandoned one. A register reset that meets a core reset acts in the same way.
+
+A core reset clears input_wait. Waits at edges up to n + 1 are reported only by a ``STATUS`` read whose read edge is at or before edge m + 1, and are lost otherwise. Waits from edge n + 2 on are reported as usual. No read edge falls on edges m + 2 to n + 1, since an access that reaches the core during the reset is carried out at edge n + 2 or later. Note that ``tri_ready`` is still low at edge n + 2, so a ``tri_valid`` held high through a core reset is reported as a wait at edge n + 2 by the next read. A register reset alone leaves input_wait as it is. A ``STATUS`` read abandoned by a register reset may or may not have passed its read edge. If it has, it has cleared the bit, and the waits that it would have reported are lost. After a scan shift and both resets in the order given above, input_wait is 0 after edge n + 1 and reports waits from edge n + 2 on.
 
 Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cycles and then for a low acknowledge, which is enough only while the ``clk`` period is at most about 6 ns. With a slower ``clk`` the core could still acknowledge an access abandoned in its first cycle after that wait, and the next read returned the abandoned access's data. Release 1.0 also cleared the core's acknowledge at a core reset, which let the port start its next access before the core had seen the last one end. Release 1.1 added the cancel, lets the acknowledge fall only after the request, and holds the port's operation until the acknowledge has fallen.
 
