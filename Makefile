@@ -229,13 +229,20 @@ eco-mutant-equiv: eco-source
 # The grade's steps of CI: its function checks, and its flow through placement with
 # the proof and the early sign-off run.
 GRADE_CI_STEPS = grade-function grade-ci-place grade-equiv grade-early
+METAL_CI_STEPS = grade-metal-function grade-metal-bench-old grade-metal-mutant-equiv
 
-.PHONY: eco-mutant-equiv grade-signoff final-equiv $(GRADE_CI_STEPS)
+.PHONY: eco-mutant-equiv grade-signoff final-equiv $(GRADE_CI_STEPS) $(METAL_CI_STEPS)
 
-$(GRADE_CI_STEPS):
+$(GRADE_CI_STEPS) $(METAL_CI_STEPS):
 	@$(MAKE) --no-print-directory GRADE=1200 FUNCTION_CHECKS=lock,design,bench $(patsubst grade-%,%,$@)
 
-CI_STEPS = model function eco-function mutant-equiv eco-mutant-equiv $(GRADE_CI_STEPS)
+# CI runs three lanes side by side, each in build folders of its own: release 1.0 and the
+# 1.1 ECO, the grade, and the 2.1 ECO's sources.
+CI_LANES = base grade metal
+CI_STEPS_base = model function eco-function mutant-equiv eco-mutant-equiv
+CI_STEPS_grade = $(GRADE_CI_STEPS)
+CI_STEPS_metal = $(METAL_CI_STEPS)
+CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 # FUNCTIONAL ECO OF RELEASE 1.1
 # The released RTL, bench and flow stay as they are. The patches in eco/ are applied to a
@@ -244,7 +251,7 @@ CI_STEPS = model function eco-function mutant-equiv eco-mutant-equiv $(GRADE_CI_
 ECO_SIGNOFF_CONFIG = signoff/uakari_crw_eco.toml
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/eco
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES = eco/register_port.patch
 ECO_SOURCES = design.json $(wildcard rtl/* tb/* tests/*.py model/*.py)
 ECO_NETLIST = $(ECO_DIR)/synth/uakari_crw.v
 
@@ -318,11 +325,122 @@ eco-picture: eco-finish
 eco-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco_function
 
+# METAL-ONLY ECO OF THE 1.2 GHZ GRADE
+# Release 2.1 adds the input-wait flag of STATUS to the routed 2.0 layout of the
+# grade from its spare cells, with GRADE=1200. The base layers and the wiring of
+# M6 and above stay as released. The patches go on a copy of the sources, whose
+# synthesis is the reference that the ECO'd netlist is proved against.
+METAL_DIR = $(BUILD_DIR)/metal
+METAL_RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/metal
+METAL_LOGS = $(WORK_HOME)/logs/asap7/uakari_crw/metal
+METAL_PATCHES = eco/register_port.patch eco/status_wait.patch
+METAL_NETLIST = $(METAL_DIR)/synth/uakari_crw.v
+METAL_EDITS = $(METAL_RESULTS)/spare_eco_edits.tsv
+METAL_NETS = $(METAL_RESULTS)/spare_eco_edits_nets.tsv
+METAL_CHAINS = $(METAL_RESULTS)/scan_chains.tsv
+METAL_FINAL = $(foreach kind,def v gds spef,$(METAL_DIR)/uakari_crw.final.$(kind))
+METAL_SIGNOFF_CONFIG = signoff/uakari_crw_1200_eco.toml
+METAL_SIGNOFF_FLAGS ?= --release
+
+.PHONY: metal-source metal-synth metal-eco metal-finish metal-equiv metal-function metal-mutant-equiv metal-bench-old metal-picture metal-signoff
+
+metal-source:
+	@$(STAGE) metal-source $(foreach file,$(ECO_SOURCES) $(METAL_PATCHES) scripts/eco_source.py,--input $(file)) \
+		--output $(METAL_DIR)/design.json --output $(METAL_DIR)/files.f \
+		--command 'mkdir -p $(METAL_DIR) && $(PYTHON) scripts/eco_source.py --out $(patsubst $(CURDIR)/%,%,$(METAL_DIR)) \
+			$(foreach patch,$(METAL_PATCHES),--patch $(patch)) $(ECO_SOURCE_OPTIONS) \
+			> $(METAL_DIR)/source.log 2>&1 || { tail -20 $(METAL_DIR)/source.log; exit 1; }'
+
+metal-synth: metal-source
+	@$(STAGE) metal-synth --list $(METAL_DIR)/files.f --input tools/synth.tcl --input tools/tools.mk $(if $(GRADE),--input tools/synth_$(GRADE).tcl) \
+		$(foreach file,$(wildcard constraints/*.sdc),--input $(file)) \
+		--value '$(SYNTH)' --output $(METAL_NETLIST) \
+		--command 'mkdir -p $(METAL_DIR)/synth && $(SYNTH_SETTINGS) $(SYNTH) $(METAL_DIR)/synth $(METAL_DIR)/files.f 2> $(METAL_DIR)/synth/synth.log \
+			|| { tail -20 $(METAL_DIR)/synth/synth.log; exit 1; }; $(SLVT_SHARE) $(METAL_NETLIST)'
+
+# The routed, signed-off 2.0 layout takes the new logic as the flow variant metal.
+# The stage writes no database if the routing left markers, moved or changed a
+# cell, or changed a wire on the held layers.
+metal-eco: finish
+	@$(STAGE) metal-eco --input $(RESULTS)/6_final.odb --input $(RESULTS)/6_final.sdc --input $(SCAN_CHAIN_FILE) \
+		--input flow/spare_eco.tcl $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' \
+		--output $(METAL_RESULTS)/6_1_fill.odb --output $(METAL_RESULTS)/6_1_fill.sdc --output $(METAL_EDITS) --output $(METAL_NETS) \
+		--output $(METAL_CHAINS) \
+		--command 'mkdir -p $(METAL_RESULTS) && rm -f $(METAL_RESULTS)/6_1_fill.odb \
+			&& ECO_BASE=../base ECO_EDITS=$(METAL_EDITS) ECO_CHAINS_IN=$(SCAN_CHAIN_FILE) ECO_CHAINS_OUT=$(METAL_CHAINS) \
+			$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=metal run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) \
+			RUN_LOG_NAME_STEM=6_0_spare_eco > /dev/null 2>&1; \
+			grep -h "FLW-09[01]" $(METAL_LOGS)/6_0_spare_eco.log; \
+			test -f $(METAL_RESULTS)/6_1_fill.odb || { tail -20 $(METAL_LOGS)/6_0_spare_eco.log; exit 1; }'
+
+metal-finish: metal-eco
+	@$(STAGE) metal-finish --input $(METAL_RESULTS)/6_1_fill.odb --input $(METAL_RESULTS)/6_1_fill.sdc --input $(METAL_CHAINS) \
+		$(FLOW_CONFIG_INPUTS) --input flow/rc.tcl --input scripts/clock_tree.tcl $(FLOW_VALUES) \
+		--output $(METAL_RESULTS)/6_final.odb $(foreach file,$(METAL_FINAL),--output $(file)) --output $(METAL_DIR)/scan_chains.tsv \
+		--output $(METAL_DIR)/clock_tree_final.rpt \
+		--command '$(ORFS) FLOW_VARIANT=metal do-6_report do-gds && cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc \
+			&& $(foreach kind,def v gds spef,cp $(METAL_RESULTS)/6_final.$(kind) $(METAL_DIR)/uakari_crw.final.$(kind) &&) \
+			cp $(METAL_CHAINS) $(METAL_DIR)/scan_chains.tsv \
+			&& $(call clock_tree,6_2_clock_tree,$(METAL_RESULTS)/6_final.odb,$(METAL_RESULTS)/6_final.sdc,$(METAL_DIR)/clock_tree_final.rpt,FLOW_VARIANT=metal CLOCK_SPEF=$(METAL_RESULTS)/6_final.spef)'
+
+# The ECO'd netlist against the patched RTL, with the hints of its synthesis. The spare
+# flop that holds the flag is named after its register for the proof alone.
+metal-equiv: metal-finish metal-synth
+	@$(STAGE) metal-equiv --input $(METAL_DIR)/uakari_crw.final.v --list $(METAL_DIR)/files.f --input $(METAL_NETLIST) \
+		--input $(METAL_EDITS) --input tools/equiv.py \
+		--output $(METAL_DIR)/equiv/verdict \
+		--command 'rm -f $(METAL_DIR)/equiv/verdict && $(EQUIVALENCE) $(METAL_DIR)/uakari_crw.final.v $(METAL_DIR)/equiv \
+			--stages $(METAL_DIR)/synth/stages --files $(METAL_DIR)/files.f \
+			--register $$(awk -F "\t" "\$$1 == \"input_wait\" { print \$$2 }" $(METAL_EDITS))=u_core_regs.input_wait > $(METAL_DIR)/equiv.log 2>&1 \
+			&& echo pass > $(METAL_DIR)/equiv/verdict || { tail -20 $(METAL_DIR)/equiv.log; exit 1; }; tail -1 $(METAL_DIR)/equiv.log'
+
+# The ECO configuration's lock, design and bench checks on the twice-patched copy,
+# and the accept-sum mutant proof on those sources.
+metal-function: metal-source
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/metal_function
+
+metal-mutant-equiv: metal-source
+	@$(MAKE) --no-print-directory mutant-equiv MUTANT_FILES=$(METAL_DIR)/files.f MUTANT_DIR=$(METAL_DIR)/mutant_accept
+
+# The 2.1 bench must fail on release 2.0's RTL, which has no input_wait. The old RTL is
+# patched into a folder of its own, so that this step shares no stage with the grade's.
+METAL_OLD_DIR = $(METAL_DIR)/bench_old
+METAL_OLD_RUN = +test=resets +period_ns=0.833
+
+metal-bench-old: metal-source
+	@rm -rf $(METAL_OLD_DIR) && mkdir -p $(METAL_OLD_DIR) \
+		&& $(PYTHON) scripts/eco_source.py --out $(patsubst $(CURDIR)/%,%,$(METAL_OLD_DIR)) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) \
+			> $(METAL_OLD_DIR)/source.log 2>&1 || { tail -20 $(METAL_OLD_DIR)/source.log; exit 1; }
+	@{ echo models/cells/ICGx1_ASAP7_75t_R.sv; $(foreach macro,$(SRAM_MACROS),echo models/$(macro).sv;) \
+		cat $(METAL_OLD_DIR)/files.f; echo $(METAL_DIR)/src/tb/uakari_crw_tb.sv; } > $(METAL_OLD_DIR)/bench.f
+	@if $(SIM) -f $(METAL_OLD_DIR)/bench.f --top uakari_crw_tb $(METAL_OLD_RUN) +cases=$(METAL_DIR)/src/tests/cases \
+		> $(METAL_OLD_DIR)/run.log 2>&1; then echo "metal-bench-old: the 2.1 bench passed on release 2.0's RTL"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(METAL_OLD_DIR)/run.log || { tail -5 $(METAL_OLD_DIR)/run.log; echo "metal-bench-old: no bench verdict"; exit 1; }
+	@echo "metal-bench-old: the 2.1 bench fails on release 2.0's RTL as it must, $$(grep -c 'input_wait' $(METAL_OLD_DIR)/run.log) input_wait lines:"
+	@grep -m 2 "input_wait" $(METAL_OLD_DIR)/run.log | cut -c 1-200
+
+# Views first, since the sign-off run holds the committed ones equal to them.
+metal-signoff: metal-finish metal-synth views
+	$(MAKE) --no-print-directory LAYOUT=metal handoff-abstract; status=$$?; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(METAL_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory metal-equiv || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=metal final-checks || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=metal handoff || status=1; \
+	exit $$status
+
 # WHOLE SIGN-OFF
 # The own checks run on the final netlist, with the flow's extracted parasitics for power.
 # LAYOUT=eco takes them, and the hand-off views below, from the functional ECO's layout.
 LAYOUT ?= base
-ifeq ($(LAYOUT),eco)
+ifeq ($(LAYOUT),metal)
+LAYOUT_DIR = $(METAL_DIR)
+LAYOUT_RESULTS = $(METAL_RESULTS)
+LAYOUT_STAGE = metal-finish
+LAYOUT_PREFIX = metal-
+LAYOUT_CHAINS = $(METAL_DIR)/scan_chains.tsv
+LAYOUT_BENCH_DIR = $(METAL_DIR)/src/tb
+LAYOUT_SCAN_OPTIONS = --cancel
+else ifeq ($(LAYOUT),eco)
 LAYOUT_DIR = $(ECO_DIR)
 LAYOUT_RESULTS = $(ECO_RESULTS)
 LAYOUT_STAGE = eco-finish
@@ -396,13 +514,27 @@ final-equiv: finish
 			--stages $(BUILD_DIR)/synth/stages --files $(RTL_FILES) > $(BUILD_DIR)/final_equiv.log 2>&1 \
 			&& echo pass > $(BUILD_DIR)/final_equiv/verdict || { tail -20 $(BUILD_DIR)/final_equiv.log; exit 1; }; tail -1 $(BUILD_DIR)/final_equiv.log'
 
-ci:
+ci-lane-%:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	for step in $(CI_STEPS_$*); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step passed in $$(( $$(date +%s) - start )) s"; \
 		else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci lane $*: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci:
+	@mkdir -p $(BUILD); \
+	jobs=""; \
+	for lane in $(CI_LANES); do \
+		$(MAKE) --no-print-directory ci-lane-$$lane > $(BUILD)/ci_$$lane.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; \
+	for job in $$jobs; do wait $$job || failed=$$((failed + 1)); done; \
+	for lane in $(CI_LANES); do echo "=== ci lane $$lane"; cat $(BUILD)/ci_$$lane.log; done; \
+	grep -h "^ci step" $(foreach lane,$(CI_LANES),$(BUILD)/ci_$(lane).log); \
+	echo "ci: $$(cat $(foreach lane,$(CI_LANES),$(BUILD)/ci_$(lane).log) | grep -c '^ci step .* passed') of $(words $(CI_STEPS)) steps passed, $$failed lanes failed"; \
 	test $$failed -eq 0
 
 clean:
@@ -521,10 +653,10 @@ handoff: handoff-models handoff-trial
 # as sign-off times it. The parasitics are the sign-off run's where that run
 # is newer than the layout, and the layout's own extraction otherwise.
 PATH_CLASSES_TCL ?= scripts/path_classes.tcl
-PATH_CLASSES_WORK = $(BUILD_DIR)/path_classes
-PATH_CLASSES_REPORT = $(BUILD_DIR)/path_classes.rpt
-SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))/parasitics
-path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(FINAL_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(RESULTS)/6_final.spef)
+PATH_CLASSES_WORK = $(LAYOUT_DIR)/path_classes
+PATH_CLASSES_REPORT = $(LAYOUT_DIR)/path_classes.rpt
+SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(notdir $(basename $(if $(filter metal,$(LAYOUT)),$(METAL_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG)))))/parasitics
+path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(LAYOUT_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(LAYOUT_RESULTS)/6_final.spef)
 PATH_CLASSES_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF)/$(macro).lef)
 
@@ -542,18 +674,18 @@ path_classes_session = for library in $(filter %.lib,$(filter $(PATH_CLASSES_WOR
 		{ echo "/* Written by make path-classes: $$kit without the clock-gate condition */"; \
 			sed 's/$(GATE_CONDITION)//' $$kit; } > $$library; \
 	done && PATHS_CORNER=$(1) PATHS_DELAY=$(2) PATHS_LEF="$(PATH_CLASSES_LEF)" PATHS_LIBERTY="$(call path_classes_liberty,$(1))" \
-	PATHS_DEF=$(FINAL_DEF) PATHS_SPEF=$(call path_classes_spef,$(1)) PATHS_SDC=$(SDC_STEM)_func.sdc \
+	PATHS_DEF=$(LAYOUT_DEF) PATHS_SPEF=$(call path_classes_spef,$(1)) PATHS_SDC=$(SDC_STEM)_func.sdc \
 	PATHS_ROWS=$(PATH_CLASSES_WORK)/$(1).rows PATHS_DETAIL=$(PATH_CLASSES_WORK)/$(1).paths \
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PATH_CLASSES_TCL) > $(PATH_CLASSES_WORK)/$(1).log 2>&1 \
 	|| { grep -h 'PATH CLASSES FAIL\|ERROR' $(PATH_CLASSES_WORK)/$(1).log; echo "path classes: $(1) failed, see $(PATH_CLASSES_WORK)/$(1).log"; exit 1; }
 
 .PHONY: path-classes
 
-path-classes: finish views
+path-classes: $(LAYOUT_STAGE) views
 	@rm -f $(PATH_CLASSES_REPORT) && mkdir -p $(PATH_CLASSES_WORK)/liberty
 	@$(call path_classes_session,SS,max)
 	@$(call path_classes_session,FF,min)
-	@{ echo "# Written by make path-classes (scripts/path_classes.tcl), mode func, from $(FINAL_DEF)"; \
+	@{ echo "# Written by make path-classes (scripts/path_classes.tcl), mode func, from $(LAYOUT_DEF)"; \
 		echo "# with parasitics $(call path_classes_spef,SS) and $(call path_classes_spef,FF)"; \
 		echo "# Stages are the cell outputs on the data path, the launch included. 7a and 7b have no hold check."; \
 		echo; \
@@ -566,3 +698,73 @@ path-classes: finish views
 			| awk -F '\t' '!/^#/ { printf "%-9s %-6s %s\n                 cell %s, wire %s\n", $$1, $$2, $$7, $$8, $$9 }'; \
 	} > $(PATH_CLASSES_REPORT)
 	@cat $(PATH_CLASSES_REPORT)
+
+# GATE CONDITION
+# The clock gates' when condition, which the flow's timer reads and sign-off
+# leaves out: the worst 50 setup endpoints at SS and hold endpoints at FF, timed
+# by the flow's timer with the kit's views and by OpenROAD with and without the
+# condition, on sign-off's parasitics where they are newer than the layout.
+GATE_CONDITION_TCL ?= scripts/gate_condition.tcl
+GATE_CONDITION_WORK ?= $(LAYOUT_DIR)/gate_condition
+GATE_CONDITION_REPORT ?= $(LAYOUT_DIR)/gate_condition.rpt
+gate_condition_kit = $(filter-out $(SRAM_LIBERTY),$(call corner_liberty,$(1))) $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lib)
+gate_condition_copies = $(foreach library,$(call gate_condition_kit,$(1)), \
+	$(if $(findstring _SEQ_,$(library)),$(GATE_CONDITION_WORK)/liberty/$(notdir $(library:.gz=)),$(library)))
+
+# $(call gate_condition_run,EXECUTABLE,RUN,CORNER,DELAY,LIBERTY): one run's endpoints in the work folder
+gate_condition_run = GATE_STEP=time GATE_RUN=$(2) GATE_CORNER=$(3) GATE_DELAY=$(4) GATE_LEF="$(PATH_CLASSES_LEF)" \
+	GATE_LIBERTY="$(5)" GATE_DEF=$(LAYOUT_DEF) GATE_SPEF=$(call path_classes_spef,$(3)) GATE_SDC=$(SDC_STEM)_func.sdc \
+	GATE_WORK=$(GATE_CONDITION_WORK) $(1) -exit -no_init -no_splash -threads $(NUM_CORES) $(GATE_CONDITION_TCL) \
+	> $(GATE_CONDITION_WORK)/$(2).$(3).log 2>&1 \
+	|| { grep -h 'GATE CONDITION FAIL\|ERROR' $(GATE_CONDITION_WORK)/$(2).$(3).log; \
+		echo "gate condition: run $(2) at $(3) failed, see $(GATE_CONDITION_WORK)/$(2).$(3).log"; exit 1; }
+
+.PHONY: gate-condition
+
+gate-condition: $(LAYOUT_STAGE) views
+	@rm -f $(GATE_CONDITION_REPORT) $(GATE_CONDITION_WORK)/*.tsv && mkdir -p $(GATE_CONDITION_WORK)/liberty
+	@for library in $(filter $(GATE_CONDITION_WORK)/liberty/%,$(call gate_condition_copies,SS) $(call gate_condition_copies,FF)); do \
+		kit=$(ASAP7)/lib/NLDM/$$(basename $$library); \
+		grep -q '$(GATE_CONDITION)' $$kit || { echo "gate condition: no clock-gate condition in $$kit"; exit 1; }; \
+		{ echo "/* Written by make gate-condition: $$kit without the clock-gate condition */"; \
+			sed 's/$(GATE_CONDITION)//' $$kit; } > $$library; \
+	done
+	@$(call gate_condition_run,$(PNR_EXE),flow,SS,max,$(call gate_condition_kit,SS))
+	@$(call gate_condition_run,$(PNR_EXE),flow,FF,min,$(call gate_condition_kit,FF))
+	@$(call gate_condition_run,openroad,kit,SS,max,$(call gate_condition_kit,SS))
+	@$(call gate_condition_run,openroad,kit,FF,min,$(call gate_condition_kit,FF))
+	@$(call gate_condition_run,openroad,signoff,SS,max,$(call gate_condition_copies,SS))
+	@$(call gate_condition_run,openroad,signoff,FF,min,$(call gate_condition_copies,FF))
+	@GATE_STEP=report GATE_CORNERS="SS FF" GATE_WORK=$(GATE_CONDITION_WORK) GATE_REPORT=$(GATE_CONDITION_REPORT) \
+		openroad -exit -no_init -no_splash $(GATE_CONDITION_TCL) > $(GATE_CONDITION_WORK)/report.log 2>&1 \
+		|| { grep -h 'GATE CONDITION FAIL\|ERROR' $(GATE_CONDITION_WORK)/report.log; \
+			echo "gate condition: report failed, see $(GATE_CONDITION_WORK)/report.log"; exit 1; }
+	@cat $(GATE_CONDITION_REPORT)
+
+# PICTURES
+# The floorplan at a glance: macros, each unit's cells in a colour of its own and
+# the rooms, read from the placed DEF. For the 2.1 ECO, the whole area that it
+# wired and the register port's corner of it, with the spares that it took and
+# their new nets highlighted.
+FLOORPLAN_PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_LEF=$(PLATFORM_LEF) \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -gui -exit flow/floorplan_picture.tcl
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(LAYOUT_STAGE)
+	@$(STAGE) $(LAYOUT_PREFIX)floorplan-picture --input $(LAYOUT_DEF) --input $(PLACED_DEF) --input flow/floorplan_picture.tcl \
+		--output $(LAYOUT_DIR)/floorplan.png \
+		--command 'PLACED_DEF=$(LAYOUT_DEF) PICTURE_ROOMS=$(PLACED_DEF) PICTURE=$(LAYOUT_DIR)/floorplan.png PICTURE_RESOLUTION=0.215 \
+			$(FLOORPLAN_PICTURE) > $(LAYOUT_DIR)/floorplan_picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/floorplan_picture.log; exit 1; }'
+
+metal-picture: metal-finish
+	@$(STAGE) metal-picture --input $(METAL_DIR)/uakari_crw.final.def --input $(METAL_EDITS) --input $(METAL_NETS) \
+		--input flow/floorplan_picture.tcl --output $(METAL_DIR)/eco_area.png --output $(METAL_DIR)/eco_port.png \
+		--command 'awk -F "\t" "NR > 1 && \$$2 ~ /^spare_/ { print \$$2 }" $(METAL_EDITS) > $(METAL_DIR)/eco_cells.txt \
+			&& awk -F "\t" "NR > 1 && \$$1 ~ /^eco_/ { print \$$1 }" $(METAL_NETS) > $(METAL_DIR)/eco_nets.txt \
+			&& awk -F "\t" "NR > 1 && \$$2 ~ /^spare_/ && \$$4 > 80 { print \$$2 }" $(METAL_EDITS) > $(METAL_DIR)/eco_port_cells.txt \
+			&& PLACED_DEF=$(METAL_DIR)/uakari_crw.final.def PICTURE_CELLS=$(METAL_DIR)/eco_cells.txt PICTURE_NETS=$(METAL_DIR)/eco_nets.txt \
+				PICTURE_MARGIN=3 PICTURE=$(METAL_DIR)/eco_area.png PICTURE_RESOLUTION=0.1 $(FLOORPLAN_PICTURE) > $(METAL_DIR)/eco_picture.log 2>&1 \
+			&& PLACED_DEF=$(METAL_DIR)/uakari_crw.final.def PICTURE_CELLS=$(METAL_DIR)/eco_port_cells.txt PICTURE_NETS=$(METAL_DIR)/eco_nets.txt \
+				PICTURE_MARGIN=2 PICTURE=$(METAL_DIR)/eco_port.png PICTURE_RESOLUTION=0.015 $(FLOORPLAN_PICTURE) >> $(METAL_DIR)/eco_picture.log 2>&1 \
+			|| { tail -5 $(METAL_DIR)/eco_picture.log; exit 1; }'
