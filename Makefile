@@ -476,7 +476,8 @@ final-checks: $(LAYOUT_STAGE)
 	test $$failed -eq 0
 
 # A release run fails on any open item. Release 1.0 is rebuilt and signed off first, then
-# the functional ECO of release 1.1 is signed off on its layout. Its hand-off views are
+# the functional ECO of release 1.1 is signed off on its layout, then the 1.2 GHz grade
+# and its metal-only ECO of release 2.1. Its hand-off views are
 # built first, since the sign-off run holds the committed ones equal to them, and
 # checked last.
 SIGNOFF_FLAGS ?= --release
@@ -486,6 +487,7 @@ signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 grade-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 metal-signoff || status=1; \
 	exit $$status
 
 eco-signoff: eco-finish views
@@ -655,7 +657,7 @@ handoff: handoff-models handoff-trial
 PATH_CLASSES_TCL ?= scripts/path_classes.tcl
 PATH_CLASSES_WORK = $(LAYOUT_DIR)/path_classes
 PATH_CLASSES_REPORT = $(LAYOUT_DIR)/path_classes.rpt
-SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(notdir $(basename $(if $(filter metal,$(LAYOUT)),$(METAL_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG)))))/parasitics
+SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(notdir $(basename $(if $(filter metal,$(LAYOUT)),$(METAL_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG))))/parasitics
 path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(LAYOUT_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(LAYOUT_RESULTS)/6_final.spef)
 PATH_CLASSES_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF)/$(macro).lef)

@@ -53,3 +53,21 @@ uakari_crw_1200,setup_slack_ns,0.012476
 uakari_crw_1200,synth_cells,64836
 uakari_crw_1200,timed_endpoints,67570
 uakari_crw_1200,wire_length_um,446668
+uakari_crw_1200-eco,bench_cycles,6868
+uakari_crw_1200-eco,bench_entries_per_cycle,2
+uakari_crw_1200-eco,bench_window_end_ns,5320.5
+uakari_crw_1200-eco,bench_window_start_ns,1900.27
+uakari_crw_1200-eco,cell_area_um2,13161.4
+uakari_crw_1200-eco,core_area_um2,24292.5
+uakari_crw_1200-eco,die_area_um2,24984.7
+uakari_crw_1200-eco,die_aspect_ratio,1.5
+uakari_crw_1200-eco,excepted_endpoints,940
+uakari_crw_1200-eco,exceptions,6
+uakari_crw_1200-eco,hold_slack_ns,0.009155
+uakari_crw_1200-eco,max_delays_ns,0.833
+uakari_crw_1200-eco,period_ns,0.833
+uakari_crw_1200-eco,power_mw,39.0244
+uakari_crw_1200-eco,setup_slack_ns,0.012472
+uakari_crw_1200-eco,synth_cells,64967
+uakari_crw_1200-eco,timed_endpoints,67574
+uakari_crw_1200-eco,wire_length_um,446862

@@ -42,10 +42,10 @@ reason = "release 2.1 builds the input-wait flag from spare cells of the release
 
 # ECO SIZE
 # No cell is added, removed, resized or moved. The edit makes 16 new nets and
-# changes 14 released ones (each input the logic reads, the read register's
-# data input, the scan chain and the tie nets of the spare groups that it
-# uses), 30 in all; the bound allows as many again for neighbours that the
-# router moves.
+# changes 19 nets of the layout (the inputs that the logic reads, the read
+# register's data input, the scan net, the scan enable, the clock leaf and the
+# tie nets of the 7 spare groups that it uses), 35 in all; the bound allows as
+# many again for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -64,4 +64,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 70
