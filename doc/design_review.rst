@@ -1,7 +1,7 @@
 Uakari-CRW design review
 ========================
 
-The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled. Rows R27 to R34 come from the review of the 1.2 GHz grade, which worked the grade's budgets, spare cells and synthesis change through the requirements, the plan's grade section and the trial's path-class table, with the measured figures of release 1.1 and of the grade's first layout, before the grade's layout was settled.
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled. Rows R27 to R34 come from the review of the 1.2 GHz grade, which worked the grade's budgets, spare cells and synthesis change through the requirements, the plan's grade section and the trial's path-class table, with the measured figures of release 1.1 and of the grade's first layout, before the grade's layout was settled. Rows R35 to R41 come from the review of release 2.1, which worked the clear and a wait at one edge, abandoned reads, waits around a core reset and at scan exit, hold on the new flop, inverters from spares, dead gates, the gate table and the budgets through the requirements, the changed interface text and the plan's ECO section of the first ECO run. That review also found no fault in the gate table for any address, enable or reset value, in the NOR2 inverters or in the spares left wired, and asked that the reset copy that clears the flag be named, which the plan now does.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,38 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Low
      - The plan gives the grade's leakage and idle figures from the final netlist.
      - The idle power check on the grade's final netlist (``make final-checks``).
+   * - R35
+     - Hold into the flag from ``tri_valid``: with a minimum input delay of 0 the path of three gates and about 140 um would arrive before the flag's clock, whose leaf latency is 40 to 80 ps at FF, and a wait could be recorded at the edge before the one that saw it.
+     - High
+     - No logic change. The block's port budgets count from the mean clock arrival at the registers, so a minimum input delay of 0 launches at that arrival, and the hold check compares the path with the skew between the mean and the flag's leaf. The plan now says so.
+     - Hold at FF into the flag: +44.2 ps in the flow's timer, and sign-off's hold check at FF (``runs/metal_eco_1200.rst``).
+   * - R36
+     - ``tri_valid`` gains a second register far from its pin, and its pin's net and load about double, which the 2.0 timing models and the interface note's rule that every port is registered next to its pin don't show.
+     - Medium
+     - The interface note states the exception for release 2.1 and the pin capacitance, the 2.1 timing models carry it (1.9 to 5.4 fF at TT), and the integration notes list it.
+     - Sign-off port budgets on the 2.1 layout, and the model comparison in the integration notes (``scripts/liberty_delta.py``).
+   * - R37
+     - The plan's flag-to-snapshot slack (+243.2 ps) was the worst path into the snapshot's bit 1, the old read mux, and not the path from the flag.
+     - Low
+     - The stage reports the path from the flag register to the read register on its own.
+     - ECO stage log: +556.0 ps setup and +41.4 ps hold.
+   * - R38
+     - The scan net is the functional output of the flop before the flag, so it is rerouted and loaded, and its crossing to the register port changes, against the plan's claim that the snapshot's paths are unchanged.
+     - Low
+     - The stage reports, before and after, the worst paths through the driver of every net of the layout that the edit loads or reroutes, and from and to every register on the flag's clock leaf.
+     - ECO stage log, and the plan's timing table (``core_read_data[10]``: +674.0 to +599.1 ps).
+   * - R39
+     - Chain 9 grows by one flop and inverts once more, so a shift test built from release 2.0's chains reads that chain one shift late and inverted.
+     - Low
+     - The interface note's Scan section states the change, and the chain file that the ECO writes is the one the scan checks use.
+     - The scan shift check through every chain on the 2.1 netlist (``make GRADE=1200 LAYOUT=metal final-checks``).
+   * - R40
+     - The register reset text said that the next access's result never depends on the abandoned one, while an abandoned ``STATUS`` read may clear input_wait.
+     - Low
+     - The next access never returns the abandoned access's data, and whether an abandoned ``STATUS`` read cleared the bit follows the Reset section.
+     - Bench ``resets`` run: eight abandoned ``STATUS`` reads, both outcomes seen.
+   * - R41
+     - The plan counted fourteen gates where its table had fifteen.
+     - Low
+     - The final logic has fourteen gates, after the inverter of ``tri_ready`` was dropped for the register's inverted output, and the plan counts sixteen spares with the flop and the scan buffer.
+     - ECO stage edit list.

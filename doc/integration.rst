@@ -118,25 +118,59 @@ Release 2.0 adds a 1.2 GHz grade beside release 1.1. Both are the same design, t
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 18 27 27 28
 
    * - View
      - Release 1.1, 1.125 GHz
      - Release 2.0, 1.2 GHz grade
+     - Release 2.1, 1.2 GHz grade with input_wait
    * - LEF
      - ``views/uakari_crw.lef``
      - ``views/1200/uakari_crw.lef``, equal to release 1.1's byte for byte
+     - ``views/1200_eco/uakari_crw.lef``, equal to release 2.0's byte for byte
    * - Liberty
      - ``views/uakari_crw_{slow,typ,fast}.lib``
      - ``views/1200/uakari_crw_{slow,typ,fast}.lib``
+     - ``views/1200_eco/uakari_crw_{slow,typ,fast}.lib``
    * - GDS, netlist, SPEF, SDC
      - ``make handoff LAYOUT=eco`` in ``build/eco/handoff/``
      - ``make handoff GRADE=1200`` in ``build/grade_1200/handoff/``
+     - ``make handoff GRADE=1200 LAYOUT=metal`` in ``build/grade_1200/metal/handoff/``
    * - Constraints
      - ``constraints/uakari_crw_func.sdc``, ``_shift.sdc``
      - ``constraints/uakari_crw_1200_func.sdc``, ``_shift.sdc``
+     - the same as release 2.0
 
 The top chooses a grade by the views that it reads, and needs no other change. Outline, pin names, pin layers, pin shapes and pin places, the M8 and M9 straps and the obstructions are the same, so a floorplan of the top serves both grades, in every allowed orientation. What differs is inside the macro: the grade's netlist has its own cells, clock tree, scan chain order and spare cells, and its Liberty models have their own arcs and clock latencies. The top must time the grade with ``clk`` at 0.833 ns, the same port budgets in picoseconds and the same derates on the instance, and balance its tree against the grade's model latencies. The scan chain file of each grade is written by its own flow, and the chain lengths differ.
+
+Release 2.1 is release 2.0's layout with a metal-only change: ``STATUS[1]``, input_wait, built from 16 of the grade's spare cells, with only M1 to M5 and the vias below M5 made again. Every cell, the outline, the pins and the M8 and M9 straps are release 2.0's, and so is the LEF. The Liberty models are those of the changed layout, and against release 2.0's they differ in the following, with every other table within 0.6 ps and every other pin load within 0.01 fF (``scripts/liberty_delta.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Change
+     - Slow
+     - Typical
+     - Fast
+   * - ``tri_valid`` pin capacitance, fF
+     - 1.89 to 5.33
+     - 1.93 to 5.41
+     - 2.00 to 5.52
+   * - ``clk`` to ``tri_ready``, up to
+     - +23.4 ps
+     - +14.4 ps
+     - +9.7 ps
+   * - ``tri_data[160]``, ``[173]``, ``[177]`` setup and hold, up to
+     - 1.4 ps
+     - 0.8 ps
+     - 0.6 ps
+   * - ``rst_n`` setup and hold, up to
+     - 0.9 ps
+     - 0.6 ps
+     - 0.8 ps
+
+``tri_valid`` is taken for the flag at its pin, through a spare buffer 22 um away, because the net behind its input buffer runs on M7, whose mask stays. ``tri_ready`` is read from its register's inverted output, which gains a NAND2 input and 6 um of wire. The top must time release 2.1 with these models. Release 1.1 and release 2.0 lack the bit: their ``STATUS[1]`` reads 0, as if no wait had happened, so software must learn which part it runs on from the top, not from the registers.
 
 The grade carries 76 groups of spare cells for metal-only ECOs (``spare_*``: a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter and a BUFx4 on a tie-low net), which release 1.1 does not. They are not on any scan chain, their clock pins are tied, and they draw only leakage.
 
@@ -339,23 +373,51 @@ Both resets are active low and synchronous to their own clock. At power-up and a
 
 After a core reset, ``tri_ready`` and both lanes' ``drn_req_ready`` rise after the second ``clk`` edge that samples ``rst_n`` high, so the first triangle or tile name can be taken at the third. A tile named right after a core reset is answered with one empty beat. After a register reset, ``reg_req`` may rise in the first ``reg_clk`` cycle after ``reg_rst_n`` is high again. The port first sends a cancel through the core clock and back, and then carries the access out, at any ratio of the two clock periods. The interface note gives the cycle-level rules and the bounds.
 
-The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Both clocks shift at 5.0 ns with ``scan_en`` high, which also opens every clock gate. The flops have only an inverted output, so every chain inverts its data once per flop, and a chain of odd length delivers its data inverted. The lengths below are those of the released layout, whose chain file (``scan_chains.tsv``) the flow writes with it.
+The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Both clocks shift at 5.0 ns with ``scan_en`` high, which also opens every clock gate. The flops have only an inverted output, so every chain inverts its data once per flop, and a chain of odd length delivers its data inverted. Each release's flow writes its chain file (``scan_chains.tsv``) with the layout, and the lengths differ:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 28 18 18 18 18
 
    * - Chains
-     - Clock
-     - Flops in each
-   * - 0 to 4, 6 to 9, 11 to 14
-     - ``clk``
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+     - Release 2.1
+   * - 0 to 4, 6, 7, 11 to 14 (``clk``)
      - 1,011
-   * - 5, 10, 15
-     - ``clk``
+     - 1,011
+     - 1,011
+     - 1,011
+   * - 5
      - 1,012
-   * - 16
-     - ``reg_clk``
+     - 1,014
+     - 1,011
+     - 1,011
+   * - 8
+     - 1,011
+     - 1,007
+     - 1,011
+     - 1,011
+   * - 9
+     - 1,011
+     - 1,011
+     - 1,011
+     - 1,012
+   * - 10
+     - 1,012
+     - 1,012
+     - 1,011
+     - 1,011
+   * - 15
+     - 1,012
+     - 1,012
+     - 1,012
+     - 1,012
+   * - 16 (``reg_clk``)
      - 77
+     - 78
+     - 78
+     - 78
 
-The chains hold 16,256 flops in all. The scan shift simulation on the final netlist (``make scan-sim``) shifts a pattern through every chain and then checks the reset after the shift.
+Release 2.1 adds the input_wait flag to chain 9. The spare flops of the grade are on no chain. The scan shift simulation on the final netlist (``make scan-sim``) shifts a pattern through every chain and then checks the reset after the shift.

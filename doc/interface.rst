@@ -8,7 +8,7 @@ This note gives what is seen at the ports and registers. The architecture behind
 Ports
 -----
 
-Every port is registered next to its pin. Every input is sampled on the rising edge of its clock and every output changes only after a rising edge.
+Every port is registered next to its pin. Every input is sampled on the rising edge of its clock and every output changes only after a rising edge. In release 2.1, ``tri_valid`` also reaches the input_wait flag of ``STATUS`` through three gates and about 150 um of wire, within the same 355 ps input budget, and its pin's capacitance in the timing models grows from 1.9 to 5.4 fF at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline
 
 The core's read snapshot, its acknowledge and the synchronizers of both sides are outside the core reset. Let edges m and n be as above. A register access that meets a core reset is carried out, and ``reg_ack`` rises only once the core has answered it. An access whose request reaches the core while the core is in reset waits until edge n + 2 and is then carried out against the reset state. A read returns a value that the register held at some edge during the access, which may be the value from before the reset or its reset value. A write whose ``reg_ack`` rises before edge m is finished, and the reset clears what it wrote. A write whose ``reg_ack`` rises after edge n + 2 takes effect after the reset, also when the core had already carried it out before the reset. For a write whose ``reg_ack`` rises between the two, either outcome can happen.
 
-A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and its result never depends on the abandoned one. A register reset that meets a core reset acts in the same way.
+A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and it never returns the abandoned access's data. Whether an abandoned ``STATUS`` read has cleared input_wait is given below. A register reset that meets a core reset acts in the same way.
 
 A core reset clears input_wait. Waits at edges up to n + 1 are reported only by a ``STATUS`` read whose read edge is at or before edge m + 1, and are lost otherwise. Waits from edge n + 2 on are reported as usual. No read edge falls on edges m + 2 to n + 1, since an access that reaches the core during the reset is carried out at edge n + 2 or later. Note that ``tri_ready`` is still low at edge n + 2, so a ``tri_valid`` held high through a core reset is reported as a wait at edge n + 2 by the next read. A register reset alone leaves input_wait as it is. A ``STATUS`` read abandoned by a register reset may or may not have passed its read edge. If it has, it has cleared the bit, and the waits that it would have reported are lost. After a scan shift and both resets in the order given above, input_wait is 0 after edge n + 1 and reports waits from edge n + 2 on.
 
@@ -292,4 +292,4 @@ Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cy
 Scan
 ----
 
-The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones. The flip-flops keep their inverted value, so a chain inverts its data once for each flip-flop. After a shift the block needs a functional reset of both domains, in the order given under Reset.
+The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones. The flip-flops keep their inverted value, so a chain inverts its data once for each flip-flop. In release 2.1 the input_wait flag is one more flip-flop in chain 9, so that chain is one flip-flop longer than in release 2.0 and inverts its data once more. The layout's chain file gives every chain's order. After a shift the block needs a functional reset of both domains, in the order given under Reset.

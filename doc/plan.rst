@@ -423,3 +423,183 @@ Pins and the bank court
 The pin placer places pins by the cells behind them, so the grade's own placement moved 110 south-edge pins by up to 3.17 um. The grade's flow therefore places every signal pin from release 1.1's committed LEF, on the same layer, with the same shape and at the same place, before the pin placer runs (``flow/released_pins.tcl``).
 
 The barred kinds add most of their cells to the writer and the drain, and global placement packed the rows between the bank columns to 68.4%, over the floorplan's bound of 67%. A partial blockage over those rows, at a placer density of 70%, holds them to about 50% through global placement, and it is removed before detailed placement (``flow/court_density.tcl``). The rest of the floorplan is release 1.1's.
+
+The flow's timer and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's clock gates carry a ``when`` condition on their falling ``CLK`` to ``GCLK`` arc, which the flow's timer reads and sign-off leaves out. ECO stages judge their edits with the flow's timer, so we measured the difference on the 2.0 layout before the 2.1 ECO was judged with it (``make GRADE=1200 gate-condition``, ``scripts/gate_condition.tcl``). Three runs time the worst 50 setup endpoints at SS and the worst 50 hold endpoints at FF in mode ``func``, 51 each with the union of two lists, all with sign-off's own parasitics of the 2.0 recording run: (a) the flow's timer with the kit's views, (b) OpenROAD with the kit's views, and (c) OpenROAD with copies of the sequential views without the condition, as sign-off reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Setup at SS
+     - Hold at FF
+   * - Worst slack, (a) / (b) / (c)
+     - 12.51 / 12.48 / 12.48 ps
+     - 9.18 / 9.15 / 9.15 ps
+   * - Largest (a) - (c)
+     - -0.42 ps (stepper's window accept)
+     - +0.09 ps (a register write-data input)
+   * - Mean of (a) - (c), and of its magnitude
+     - -0.051 and 0.073 ps
+     - +0.012 and 0.020 ps
+   * - Endpoints with (a) - (c) over 1 ps
+     - 0
+     - 0
+   * - Largest (b) - (c)
+     - 0.00 ps
+     - 0.00 ps
+
+The condition itself changes no slack, since (b) and (c) agree at every endpoint. Every path here is launched and captured on the rising edge, through the arcs that carry no condition. The flow's timer and OpenROAD differ by less than half a picosecond on these endpoints. Over all 1,391 setup and 1,185 hold endpoints that the three runs list, the largest difference is 14.0 ps at SS and 6.6 ps at FF, on the register port's outputs, which have 84 ps or more of slack. The ECO stage's own figures use the flow's constraints, where ``scan_en`` is free, so its worst setup path is a scan enable into a clock gate and not a ``func`` path.
+
+The broadcast class
+~~~~~~~~~~~~~~~~~~~
+
+The broadcast's worst path (``coefficients[0]`` of quadrant 3 to an evaluator's offset, +13.1 ps at SS with sign-off's parasitics) is launched 53 ps after it is captured: the coefficient register's clock arrives at 283.7 ps and the evaluator's at 230.5 ps. 35 ps of that lies at the gates, whose outputs switch at 211.0 and 175.5 ps, and 18 ps after them, where the quadrant's coefficient gate drives its registers through 72.7 ps of buffers and the evaluator's offset gate through 55.0 ps. The next base-layer layout would first build the coefficient gates' subtrees as early as the evaluators', with the quadrant's coefficient gate moved up the tree and its registers split over more leaf buffers, aiming at about 25 ps less launch latency. That gives the class about 25 ps of setup at SS. At FF the same change moves the launch about 15 ps earlier, and the class's shortest path, whose capture is already 22.7 ps later than its launch, has +14.7 ps of hold, so hold repair on the broadcast's shortest bits would have to follow. No layout run has tried it.
+
+Release 2.1: input wait by metal-only ECO
+-----------------------------------------
+
+The driver needs to know whether the raster engine held the setup unit back between two polls, which the stall counters don't show, since they count bank stalls. Release 2.1 adds ``STATUS[1]``, input_wait, to the 1.2 GHz grade (the interface note's Register port and Reset sections). The bit is put into the routed, signed-off layout of release 2.0 as a metal-only ECO: every cell of that layout keeps its master, place and orientation, the new logic is built from the grade's spare cells, and only the masks of M1 to M5 and the vias below M5 are made again. Release 1.1 does not get the bit.
+
+The RTL change is ``eco/status_wait.patch``, applied after ``eco/register_port.patch`` to a copy of the sources. ``crw_core_regs`` gets a flag register on the free core clock. The core reset clears it, through ``u_reset.reset_core_regs``, the copy that samples the reset's pin register, so the flag is cleared at edges m + 2 to n + 1. The read edge of a ``STATUS`` read is the edge that opens the read snapshot's clock gate with address 1. At every other edge the flag is set by ``tri_valid & ~tri_ready``, and at the read edge it takes that value alone, so that a wait at the read edge goes to the next read. The snapshot's bit 1 reads the flag for address 1.
+
+Logic in spare gates
+~~~~~~~~~~~~~~~~~~~~
+
+The spare groups hold two NAND2, two NOR2, an AOI22, an OAI22, an INVx2, a BUFx4, a scan flop and a tie-low cell, and no tie-high cell, so an inverter is either the group's INVx2 or a NOR2 with one input left on the tie net. A NAND2 with both inputs on one net would serve too, but sign-off times such a gate as if the inputs switched one at a time, and the grade has none (One net on two inputs, above). Every register drives only its complement (QN), so the layout has the address bits, the core reset and ``tri_ready``'s register in inverted form. The flag register must hold the flag itself, as synthesis would, because the equivalence proof pairs registers by value. The logic is therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 38 36
+
+   * - Net
+     - Kind
+     - Function
+     - Inputs
+   * - valid
+     - BUF
+     - ``tri_valid`` at its pin
+     - port net ``tri_valid``
+   * - wait_low
+     - NAND2
+     - ``~(tri_valid & ~tri_ready)``
+     - valid, QN of ``u_intake.tri_ready``
+   * - address0
+     - INV
+     - ``op_address[0]``
+     - QN of ``op_address[0]``
+   * - upper, lower
+     - NAND2
+     - ``a3 | a2`` and ``a1 | ~a0``
+     - QN of ``op_address[3:1]``, address0
+   * - select
+     - NOR2
+     - address 1
+     - upper, lower
+   * - take_low
+     - NAND2
+     - not the read edge of a ``STATUS`` read
+     - the enable of the read snapshot's clock gate, select
+   * - reset
+     - INV
+     - core reset
+     - QN of ``u_reset.reset_core_regs``
+   * - clear
+     - NAND2
+     - read edge or core reset
+     - take_low, QN of ``u_reset.reset_core_regs``
+   * - flag_next
+     - OAI22
+     - ``~((wait_low | reset) & (flag_low | clear))``
+     - wait_low, reset, flag_low, clear
+   * - input_wait
+     - SDFHx1
+     - the flag, QN is flag_low
+     - flag_next, a ``clk`` leaf, the scan chain
+   * - flag
+     - INV
+     - the flag
+     - flag_low
+   * - flag_select
+     - NAND2
+     - ``~(select & flag)``
+     - select, flag
+   * - read_low, read_next
+     - INV, NAND2
+     - old data input ``| (select & flag)``
+     - the old data input of ``core_read_data[1]``, flag_select
+
+With the reset high, clear is high and the OAI22 gives 0. With the reset low, it gives ``wait | (flag & ~take)``, the RTL's next state. The snapshot register of bit 1 takes ``old | (select & flag)``. For every address but 1, select is 0 and the register takes its old data input, and for address 1 the old input is 0, which the RTL reads as bit 1 of ``{31'd0, busy}``. The snapshot is clocked only at a read edge, when the clock gate's enable is high, so take_low and select agree there.
+
+Places and wires
+~~~~~~~~~~~~~~~~
+
+The fourteen gates, the flop and a scan buffer (below) are sixteen spares from seven groups. ``flow/spare_eco.tcl`` finds the spares by query (a tie cell's net, and the cells whose every input is on it and whose output is open). A gate that reads or drives nets of the layout takes the free spare of its kind nearest to the pins of those nets, so that they grow as little as possible, and a gate on a port's net takes the one nearest to the pin. The nets between the new gates, which spares drive, carry the distance. Other gates, over four rounds, take the spare nearest to their neighbours, and the flop the one nearest to its gates and the snapshot register. On the 2.0 layout that gives:
+
+* The buffer of ``tri_valid`` in group 14, 22 um from the pin on the west edge. The net behind the port's input buffer climbs to M7 on its way to the intake, so the flag takes the signal at the pin. The port's net grows from 17 um to 40 um.
+* The NAND2 of the wait in group 47, 6 um from ``tri_ready``'s register. Its QN net grows from 3.5 um to 9.5 um. On the net ahead of the output buffer, which a single INVx1 drives, an inverter cost the output 2 ps more in the flow's timer.
+* The address decode, the clear, the flag register and its logic, and the new read data in groups 49, 51, 52, 54 and 55 at the register port, within 9 um of the snapshot register.
+
+valid runs 104 um from the pin's buffer to the NAND2, on M2 to M5. The other new nets are 0.3 to 11 um long. Every new wire lies on M2 to M5.
+
+Clock, scan and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+* The flag register hangs on the nearest leaf of the free core clock whose wires stay below M6, ``clknet_leaf_48_clk``. A leaf is free when the way back to the ``clk`` port passes only buffers and inverters, so the flag is not behind a clock gate. The leaf had five registers (the reset's pin register and core-regs copy, ``performed`` and the cancel synchronizer), and gains 14 um of wire and one clock pin, about 2.4 fF with the wire.
+* It joins chain 9, the chain of the nearest ``clk`` flop whose output net stays below M6, after ``u_core_regs.core_read_data[10]`` and before ``core_read_data[5]``, and takes the scan enable net of the flop after it. In a first trial the scan input came straight from the flop before and missed hold at FF by 1.0 ps in the flow's timer, so it passes the BUFx4 of group 52. Chain 9 grows by one flop and inverts once more. The scan shift check and the four-state check run on the chain file that the ECO writes.
+* It is reset with the core, through the QN of the core-regs copy of the core reset, like the other status logic.
+
+Timing budget at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers (``constraints/uakari_crw.sdc``), so a ``tri_valid`` with its minimum input delay of 0 is launched at that arrival, and the hold check into the flag compares the new path with the skew between the mean and the flag's leaf. The stage times the layout with the flow's timer before and after the edit. Sign-off's timing with its own extraction decides (``runs/metal_eco_1200.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Path
+     - Budget
+     - Flow's timer, before and after
+   * - ``tri_valid`` to the flag register, 3 gates and about 140 um of wire
+     - 833 ps less the 355 ps input delay, 27 ps of uncertainty and the setup time, about 430 ps
+     - worst path into the flag: setup +163.8 ps at SS, hold +44.2 ps at FF
+   * - ``tri_valid`` into the intake, with the longer port net
+     - 355 ps input delay
+     - setup +66.4 to +48.5 ps, hold +29.6 to +36.1 ps
+   * - ``tri_ready``, with one NAND2 input and 6 um of wire on its register's output
+     - 355 ps output delay
+     - setup +175.2 to +154.1 ps, hold +63.6 to +70.5 ps
+   * - Address bits (``reg_clk``) to the flag register and the snapshot's bit 1
+     - the crossing's bound of one core period, 833 ps, as for every register that reads them
+     - worst path through each bit: setup 8 to 15 ps less, at worst +227.8 ps (bit 2), hold above +34 ps
+   * - Read gate's enable, the reset copy, the snapshot's old data input
+     - one core period
+     - setup +445.2 to +411.8, +225.5 to +204.7 and +322.0 to +249.7 ps
+   * - Flag to the snapshot's bit 1
+     - one core period
+     - setup +556.0 ps, hold +41.4 ps
+   * - ``core_read_data[10]``'s output, which now also feeds the scan buffer
+     - the crossing's bound to the register port, 833 ps
+     - setup +674.0 to +599.1 ps, hold +21.4 to +18.4 ps
+   * - Scan in and out of the flag (``shift``)
+     - hold at FF
+     - +18.4 ps into the flag, +13.8 ps out of it
+   * - The five registers on the flag's clock leaf
+     - unchanged
+     - within 1.5 ps of their old setup and hold slack, apart from the reset copy's output, above
+
+The stage writes no database if the router left a marker, changed a cell or changed a wire on the held layers.
+
+Power
+~~~~~
+
+The flag register is the only new load on a free-running clock: one SDFHx1 clock pin and 14 um of leaf wire, about 2.4 fF switched twice a cycle, with the flop's internal clock power 2 to 4 uW at 1.2 GHz against 2.054 mW of idle standard-cell power. The gates switch only with ``tri_valid``, ``tri_ready`` and register accesses. The idle ratio should stay at 7.6%.
+
+Layers and size
+~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration ``signoff/uakari_crw_1200_eco.toml`` freezes the 2.0 grade's final layout: ports, pins, pin order, outline, the base layers (every cell, fill, taps and ties, in the same place) and the wires and vias of V5, M6 to M9, V6 to V9 and Pad. The router gets M2 to M5 for the touched nets. A net that loses a pin is routed again from scratch and must lie below M6, and a net that gains one keeps its wires and gets a branch. The edit touches 35 nets: 16 new ones, the 7 tie nets of the groups it takes from, and 12 nets of the layout (``tri_valid``, ``tri_ready``'s register output, four address bits, the clock gate's enable, the reset copy, the snapshot's old data input, the clock leaf, the scan net and the scan enable). The goals are 0 cells added, removed, resized and moved, and at most 70 nets rerouted, the 35 with as many again for neighbours that the router moves.

@@ -1,0 +1,123 @@
+Release 2.1: input_wait by metal-only ECO
+=========================================
+
+Release 2.1 adds ``STATUS[1]``, input_wait, to the routed, signed-off layout of the 1.2 GHz grade (release 2.0) with spare cells and new wiring on M2 to M5 only. The stage is ``make GRADE=1200 metal-eco`` (``flow/spare_eco.tcl``), on ``6_final.odb`` of the grade as ``make GRADE=1200`` builds it, and ``metal-finish`` writes the final views of the flow variant ``metal``. The logic, places and budgets are in the plan's section on release 2.1.
+
+.. image:: metal_eco_area.png
+   :width: 600
+   :alt: The ECO's area from the tri_valid pin on the west edge to the register port, with the spare cells that it took in yellow and its new nets in cyan
+
+.. image:: metal_eco_port.png
+   :width: 480
+   :alt: The register port's corner of the ECO, with the flag register, its gates and the new read data in yellow and their new nets in cyan
+
+Edit list
+---------
+
+The stage found 684 spare cells on 76 tie nets and took these (``spare_eco_edits.tsv``, places of the cells' lower left corners):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 14 40
+
+   * - Net
+     - Spare
+     - Kind
+     - Place (um)
+     - Pins
+   * - valid
+     - ``spare_14_buf``
+     - BUFx4
+     - 13.31, 46.03
+     - A ``tri_valid`` (port net)
+   * - wait_low
+     - ``spare_47_nand2_2``
+     - NAND2
+     - 89.26, 72.22
+     - A valid, B ``_07639_`` (QN of ``u_intake.tri_ready``)
+   * - address0
+     - ``spare_49_nor2_1``
+     - NOR2
+     - 97.90, 72.22
+     - A ``_07287_`` (QN of ``op_address[0]``), B its tie net
+   * - upper
+     - ``spare_49_nand2_2``
+     - NAND2
+     - 97.58, 72.22
+     - ``_07290_``, ``_07289_`` (QN of ``op_address[3:2]``)
+   * - lower
+     - ``spare_49_nand2_1``
+     - NAND2
+     - 97.25, 73.03
+     - ``_07288_`` (QN of ``op_address[1]``), address0
+   * - select
+     - ``spare_52_nor2_2``
+     - NOR2
+     - 98.71, 76.00
+     - upper, lower
+   * - take_low
+     - ``spare_52_nand2_1``
+     - NAND2
+     - 98.93, 75.19
+     - ``u_core_regs.u_gate_read._01_`` (the read gate's enable), select
+   * - reset
+     - ``spare_52_inv``
+     - INVx2
+     - 100.44, 75.73
+     - ``_07595_`` (QN of ``u_reset.reset_core_regs``)
+   * - clear
+     - ``spare_52_nand2_2``
+     - NAND2
+     - 98.77, 75.47
+     - take_low, ``_07595_``
+   * - flag_next
+     - ``spare_51_oai22``
+     - OAI22
+     - 96.71, 75.47
+     - wait_low, reset, flag_low, clear
+   * - flag_low
+     - ``spare_52_sdfh``
+     - SDFHx1
+     - 97.93, 75.47
+     - D flag_next, CLK ``clknet_leaf_48_clk``, SI scan_in, SE ``net14037``
+   * - flag
+     - ``spare_51_inv``
+     - INVx2
+     - 96.01, 75.47
+     - flag_low
+   * - flag_select
+     - ``spare_55_nand2_1``
+     - NAND2
+     - 98.12, 78.70
+     - select, flag
+   * - read_low
+     - ``spare_51_nor2_2``
+     - NOR2
+     - 94.99, 75.73
+     - A ``u_core_regs._0555_`` (the old data input of ``core_read_data[1]``), B its tie net
+   * - read_next
+     - ``spare_54_nand2_2``
+     - NAND2
+     - 94.88, 78.44
+     - read_low, flag_select, to D of ``core_read_data[1]``
+   * - scan_in
+     - ``spare_52_buf``
+     - BUFx4
+     - 100.52, 75.47
+     - ``_00043_`` (QN of ``core_read_data[10]``), to SI of the flag; the flag's QN goes to SI of ``core_read_data[5]``
+
+Every new net is on M2 to M5. The edit touched 35 nets: the 16 new ones, the 7 tie nets of the groups, and 12 nets of the layout. Nine of them lost a pin and were routed again from scratch (the tie nets, ``u_core_regs._0555_`` and ``_00043_``), and the others kept their wires and got a branch. The longest new wires are valid (104.1 um), ``tri_valid``'s port net (17.2 to 40.0 um) and wait_low (10.7 um), and the rest are 0.3 to 15 um (``spare_eco_edits_nets.tsv``).
+
+No cell of the layout lost its function. Every spare group keeps its tie cell with loads, and each NOR2 used as an inverter keeps its second input on its group's tie net.
+
+What failed on the way
+----------------------
+
+* The spare gates are dont_touch, and the first run stopped on ODB-0370 when it disconnected an input. The stage lifts dont_touch on the spares it takes and sets it again once they are wired.
+* The first logic took ``tri_valid`` behind its input buffer (``net423``), whose wire climbs to M6 and M7 on its way to the intake. Once the net gained a load, the router routed it again on M2 to M5, and 7 shapes on the held layers were gone (M6 and M7 wires, the vias onto M6 and M7). The stage refused the database. ``tri_valid`` is now taken at its pin, through a spare buffer, and its port net runs on M2 to M5 only.
+* The scan input straight from the flop before the flag missed hold by 1.0 ps at FF in the flow's timer, so it passes a spare BUFx4 (+18.4 ps now).
+* The equivalence search had not paired the spare flop with the RTL register after 13 minutes. The proof's copy of the netlist now names the flop as synthesis names its register (``tools/equiv.py --register``), and the proof takes 45 s.
+* The stage took every cell with a supply pin for a port buffer, since the supply nets have block pins, so gates were placed by their neighbours alone. The NAND2 of the wait landed 30 um from ``tri_ready``'s register, and ``tri_ready``'s output slack fell from +175.2 to +104.6 ps in the flow's timer. With signal nets only, and gates on nets of the layout placed by those nets' pins, it is +154.1 ps.
+* Taking ``tri_ready`` from the net ahead of its output buffer, which one INVx1 drives, with an inverter, gave +151.8 ps, and the register's inverted output +154.1 ps with one gate less, so the logic reads the register.
+* The bench's new ``input_wait`` run was a thirteenth run, which the sign-off command refuses (at most twelve). The scenes run inside the ``resets`` run.
+* The flow's final step had no ``6_final.sdc`` for the variant, which copies the constraints from the routed stage. ``metal-finish`` copies the ECO's.
