@@ -356,3 +356,43 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - Release 2.1 ECO, ``tri_valid`` taken behind its input buffer (metal_eco_1200.rst)
+     - see record
+     - ECO stage refused: 7 shapes of ``net423`` on M6, M7 and their vias gone after routing
+     - +12.5 (2.0 layout, flow's constraints: +0.9)
+     -
+     - -1.0 (scan input of the flag, flow's timer)
+     -
+     - 0 markers
+     - 85,108
+     - 13,161
+   * - Release 2.1 ECO, ``tri_valid`` at its pin, gates placed by neighbours only (metal_eco_1200.rst)
+     - see record
+     - ECO stage passed, 37 nets, 0 held-layer changes; ``tri_ready`` output slack +175.2 to +104.6 ps in the flow's timer
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 85,108
+     - 13,161
+   * - Release 2.1 ECO, gates placed by the layout's nets, whole sign-off with ``--record`` (metal_eco_1200.rst)
+     - 4ed1b4f
+     - sign-off, SIGNOFF PASS (30 checks); proof, own checks and hand-off check passed; 0 cells added, removed, moved or resized, 35 nets rerouted
+     - +12.5
+     - 0
+     - +9.2
+     - 35 nets routed on M2 to M5
+     - 0
+     - 85,108
+     - 13,161
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, alone on the machine, three lanes
+     - 82a2d33
+     - ci: 12 of 12 steps passed, 9.1 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

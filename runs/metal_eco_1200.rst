@@ -121,3 +121,68 @@ What failed on the way
 * Taking ``tri_ready`` from the net ahead of its output buffer, which one INVx1 drives, with an inverter, gave +151.8 ps, and the register's inverted output +154.1 ps with one gate less, so the logic reads the register.
 * The bench's new ``input_wait`` run was a thirteenth run, which the sign-off command refuses (at most twelve). The scenes run inside the ``resets`` run.
 * The flow's final step had no ``6_final.sdc`` for the variant, which copies the constraints from the routed stage. ``metal-finish`` copies the ECO's.
+
+Sign-off
+--------
+
+``signoff run signoff/uakari_crw_1200_eco.toml --record`` on that layout, from the commit that recorded it:
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 464 s
+   PASS  slack        36 of 36 items passed, 349 s
+   PASS  drc          3 of 3 items passed, 1051 s
+   PASS  ir           2 of 2 items passed, 1122 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uakari_crw_1200-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Every frozen item reads 0 changes: ports, pins, pin order, outline, base layers, and the layers V5, M6, V6, M7, V7, M8, V8, M9, V9 and Pad. The goals read 0 cells added, removed, moved and resized, and 35 nets rerouted, at most 70: the router moved no neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (recorded)
+     - Release 2.1
+   * - Setup at SS, ``func``
+     - +12.5 ps
+     - +12.5 ps (12.472)
+   * - Hold at FF
+     - +9.2 ps
+     - +9.2 ps (9.155)
+   * - Power, workload at TT (estimate)
+     - 39.02 mW
+     - 39.02 mW
+   * - IR drop, VDD and VSS (estimate)
+     - 1.22% and 0.95%
+     - 1.22% and 0.95%
+   * - Idle against full load (``make final-checks``)
+     - 7.6% (2.054 against 27.154 mW)
+     - 7.6% (2.056 against 27.157 mW)
+   * - Latency, stall hold
+     - 12 cycles, 84 gates over 4,575 registers
+     - the same
+   * - SLVT share, cells with one net on two inputs
+     - 11.3%, 0
+     - 11.3%, 0 (520 spare cells on their tie nets counted apart, 12 fewer)
+   * - Registers on scan chains
+     - 16,255
+     - 16,256 (chain 9 one longer)
+   * - Wire length
+     - 446,668 um
+     - 446,862 um
+   * - Synthesized cells of the reference
+     - 64,836
+     - 64,967 (the 2.1 RTL's synthesis, which the proof and sign-off's equivalence check use)
+
+The proof of the final netlist against the patched RTL passed in 45 s (``make GRADE=1200 metal-equiv``), with the flag's spare named as its register for the proof. The own checks passed on the final netlist with the patched benches: scan shift through all 17 chains and the scan exit at clk 0.833 and 100 ns, the four-state check in four reset orders, the latency and stall bounds, the idle ratio, the SLVT share and the shared-input count (``make GRADE=1200 LAYOUT=metal final-checks``). The hand-off check passed on the 2.1 views: the timing models against flat timing at three corners within the bounds, and the top-level trial in four orientations with 580 nets and 0 violations (``make GRADE=1200 LAYOUT=metal handoff``). The LEF equals release 2.0's byte for byte, and the models' changes are listed in the integration notes.
+
+The ECO stage's own timing, with the flow's timer and the flow's constraints, in which ``scan_en`` is free, is in the plan's timing table. Its worst setup path there, +0.9 ps, is a scan enable into a clock gate, which sign-off holds at its mode's value, so the stage's worst path is no ``func`` path, before the edit and after it.
+
+Not checked
+-----------
+
+* The bench judges each ``STATUS`` read against the specification's window for its read edge, about 18 core edges, so the exact edge is checked only in the scene where a read waits out a core reset.
+* The sign-off command samples the DRC deck and leaves part of the RTL check to random runs, as for the earlier releases.
