@@ -566,7 +566,7 @@ Port budgets count from the mean clock arrival at the registers (``constraints/u
      - Flow's timer, before and after
    * - ``tri_valid`` to the flag register, 3 gates and about 140 um of wire
      - 833 ps less the 355 ps input delay, 27 ps of uncertainty and the setup time, about 430 ps
-     - worst path into the flag: setup +163.8 ps at SS, hold +44.2 ps at FF
+     - worst path into the flag, from ``tri_valid``: setup +163.8 ps at SS (+173.0 ps with sign-off's parasitics), hold +44.2 ps at FF
    * - ``tri_valid`` into the intake, with the longer port net
      - 355 ps input delay
      - setup +66.4 to +48.5 ps, hold +29.6 to +36.1 ps

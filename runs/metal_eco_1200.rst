@@ -108,7 +108,173 @@ The stage found 684 spare cells on 76 tie nets and took these (``spare_eco_edits
 
 Every new net is on M2 to M5. The edit touched 35 nets: the 16 new ones, the 7 tie nets of the groups, and 12 nets of the layout. Nine of them lost a pin and were routed again from scratch (the tie nets, ``u_core_regs._0555_`` and ``_00043_``), and the others kept their wires and got a branch. The longest new wires are valid (104.1 um), ``tri_valid``'s port net (17.2 to 40.0 um) and wait_low (10.7 um), and the rest are 0.3 to 15 um (``spare_eco_edits_nets.tsv``).
 
+Every net that the edit touched, with its length and layers after routing (``spare_eco_edits_nets.tsv``, written by the stage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - Net
+     - Length (um)
+     - Layers
+     - Kind
+   * - ``eco_valid``
+     - 104.1
+     - M2, M3, M4, M5
+     - new
+   * - ``eco_wait_low``
+     - 10.7
+     - M2, M3, M4
+     - new
+   * - ``eco_address0``
+     - 1.4
+     - M2, M3
+     - new
+   * - ``eco_upper``
+     - 5.2
+     - M2, M3, M4, M5
+     - new
+   * - ``eco_lower``
+     - 4.3
+     - M2, M3, M4
+     - new
+   * - ``eco_select``
+     - 4.6
+     - M2, M3
+     - new
+   * - ``eco_take_low``
+     - 0.3
+     - M2, M3
+     - new
+   * - ``eco_reset``
+     - 4.1
+     - M2, M3, M4
+     - new
+   * - ``eco_clear``
+     - 1.7
+     - M2, M3, M4
+     - new
+   * - ``eco_flag_low``
+     - 3.8
+     - M2, M3, M4
+     - new
+   * - ``eco_flag_next``
+     - 1.8
+     - M2, M3, M4
+     - new
+   * - ``eco_flag``
+     - 5.5
+     - M2, M3, M4
+     - new
+   * - ``eco_flag_select``
+     - 3.5
+     - M2, M3, M4
+     - new
+   * - ``eco_read_low``
+     - 3.0
+     - M2, M3
+     - new
+   * - ``eco_read_next``
+     - 8.1
+     - M2, M3, M4
+     - new
+   * - ``eco_scan_in``
+     - 2.9
+     - M2, M3, M4
+     - new
+   * - ``tri_valid``
+     - 40.0
+     - M2, M3, M4, M5
+     - of the layout, a branch added
+   * - ``_07639_``
+     - 9.5
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``_07287_``
+     - 13.4
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``_07290_``
+     - 14.2
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``_07289_``
+     - 11.0
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``_07288_``
+     - 15.3
+     - M2, M3, M4, M5
+     - of the layout, a branch added
+   * - ``u_core_regs.u_gate_read._01_``
+     - 7.9
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``_07595_``
+     - 2.9
+     - M2, M3
+     - of the layout, a branch added
+   * - ``u_core_regs._0555_``
+     - 1.2
+     - M2, M3
+     - of the layout, routed again
+   * - ``clknet_leaf_48_clk``
+     - 14.3
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``_00043_``
+     - 2.6
+     - M2, M3, M4
+     - of the layout, routed again
+   * - ``net14037``
+     - 13.2
+     - M2, M3, M4
+     - of the layout, a branch added
+   * - ``spare_14_tie``
+     - 6.1
+     - M2, M3
+     - tie net, routed again
+   * - ``spare_47_tie``
+     - 5.9
+     - M2, M3, M4
+     - tie net, routed again
+   * - ``spare_49_tie``
+     - 7.5
+     - M2, M3, M4
+     - tie net, routed again
+   * - ``spare_52_tie``
+     - 1.4
+     - M2, M3
+     - tie net, routed again
+   * - ``spare_51_tie``
+     - 5.3
+     - M2, M3, M4
+     - tie net, routed again
+   * - ``spare_55_tie``
+     - 4.0
+     - M2, M3, M4
+     - tie net, routed again
+   * - ``spare_54_tie``
+     - 4.9
+     - M2, M3, M4
+     - tie net, routed again
+
 No cell of the layout lost its function. Every spare group keeps its tie cell with loads, and each NOR2 used as an inverter keeps its second input on its group's tie net.
+
+Bench
+-----
+
+The 2.1 bench judges bit 1 of every ``STATUS`` read from the ports and runs the input_wait scenes inside its ``resets`` run, so the design keeps its twelve runs. It passes on the patched RTL, and sign-off's gate-level runs pass on the synthesized and the final netlist (24 of 24). On release 2.0's RTL it fails, as it must (``make GRADE=1200 metal-bench-old``, in CI):
+
+.. code-block:: text
+
+   metal-bench-old: the 2.1 bench fails on release 2.0's RTL as it must, 24 input_wait lines:
+   ERROR: build/grade_1200/metal/src/tb/uakari_crw_tb.sv:89: STATUS reads 00000001 with input_wait
+   clear, but tri_valid was high and tri_ready low at clk edge 51375, which no earlier STATUS re
+
+(from the CI run of commit 82a2d33, with the checkout folder left out; the target prints the first 200 characters of each line)
+
+Sign-off's mutant check on the patched sources caught 96.7% of the mutants over all modules and 100% in control logic. Its one survivor is the known one, bit 32 of an evaluator's accept sum, which the accept-sum proof shows equivalent on these sources too (``make GRADE=1200 metal-mutant-equiv``, in CI: both proofs passed).
 
 What failed on the way
 ----------------------
@@ -176,6 +342,43 @@ Every frozen item reads 0 changes: ports, pins, pin order, outline, base layers,
    * - Synthesized cells of the reference
      - 64,836
      - 64,967 (the 2.1 RTL's synthesis, which the proof and sign-off's equivalence check use)
+
+Path classes before and after, setup at SS and hold at FF in ``func`` with each layout's sign-off parasitics (``make GRADE=1200 path-classes``, and with ``LAYOUT=metal``). Every class not listed kept its worst path and slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Class
+     - Check
+     - Release 2.0
+     - Release 2.1
+   * - 5, ``drn_rsp_ready``
+     - setup / hold
+     - +21.3 / +29.8 ps
+     - +22.6 / +30.4 ps
+   * - 6a, ``tri_valid`` to a clock-gate enable
+     - setup / hold
+     - +65.9 / +58.3 ps
+     - +50.5 / +64.9 ps
+   * - 6b, ``drn_req_valid`` to a clock-gate enable
+     - setup / hold
+     - +71.7 / +54.3 ps
+     - +73.0 / +54.9 ps
+   * - 7a, register port to the core (833 ps bound)
+     - setup
+     - +249.5 ps
+     - +237.8 ps
+   * - 8a, merge to the writer and banks
+     - setup
+     - +49.0 ps
+     - +45.5 ps
+   * - 3, broadcast, and 9, the worst of all (window accept)
+     - setup
+     - +13.1 and +12.5 ps
+     - the same
+
+Class 6a lost 15.4 ps because ``tri_valid``'s port net grew from 17 to 40 um and its input buffer slowed from 40.1 to 45.3 ps. Class 7a lost 11.7 ps on the address bits that the decode reads. Class 8a kept its worst path and lost 3.5 ps although none of its nets was touched. We take it for coupling to the new wires, which cross the merge and writer, and did not trace it further. The worst path into the flag starts at ``tri_valid``: the spare buffer takes 65.7 ps into the 104 um net, the NAND2 80.3 ps and the OAI22 30.4 ps, for +173.0 ps of setup at SS with sign-off's parasitics.
 
 The proof of the final netlist against the patched RTL passed in 45 s (``make GRADE=1200 metal-equiv``), with the flag's spare named as its register for the proof. The own checks passed on the final netlist with the patched benches: scan shift through all 17 chains and the scan exit at clk 0.833 and 100 ns, the four-state check in four reset orders, the latency and stall bounds, the idle ratio, the SLVT share and the shared-input count (``make GRADE=1200 LAYOUT=metal final-checks``). The hand-off check passed on the 2.1 views: the timing models against flat timing at three corners within the bounds, and the top-level trial in four orientations with 580 nets and 0 violations (``make GRADE=1200 LAYOUT=metal handoff``). The LEF equals release 2.0's byte for byte, and the models' changes are listed in the integration notes.
 
