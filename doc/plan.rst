@@ -452,7 +452,7 @@ The kit's clock gates carry a ``when`` condition on their falling ``CLK`` to ``G
      - 0.00 ps
      - 0.00 ps
 
-The condition itself changes no slack, since (b) and (c) agree at every endpoint. Every path here is launched and captured on the rising edge, through the arcs that carry no condition. The flow's timer and OpenROAD differ by less than half a picosecond on these endpoints. Over all 1,391 setup and 1,185 hold endpoints that the three runs list, the largest difference is 14.0 ps at SS and 6.6 ps at FF, on the register port's outputs, which have 84 ps or more of slack. The ECO stage's own figures use the flow's constraints, where ``scan_en`` is free, so its worst setup path is a scan enable into a clock gate and not a ``func`` path.
+The condition itself changes no slack, since (b) and (c) agree at every endpoint. We read this as every path here being launched and captured on the rising edge, through arcs that carry no condition, and did not trace it further. The flow's timer and OpenROAD differ by less than half a picosecond on these endpoints. Over all 1,391 setup and 1,185 hold endpoints that the three runs list, the largest difference is 14.0 ps at SS and 6.6 ps at FF, on the register port's outputs, which have 84 ps or more of slack. The ECO stage's own figures use the flow's constraints, where ``scan_en`` is free, so its worst setup path is a scan enable into a clock gate and not a ``func`` path.
 
 The broadcast class
 ~~~~~~~~~~~~~~~~~~~
