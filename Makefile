@@ -378,7 +378,7 @@ metal-finish: metal-eco
 		$(FLOW_CONFIG_INPUTS) --input flow/rc.tcl --input scripts/clock_tree.tcl $(FLOW_VALUES) \
 		--output $(METAL_RESULTS)/6_final.odb $(foreach file,$(METAL_FINAL),--output $(file)) --output $(METAL_DIR)/scan_chains.tsv \
 		--output $(METAL_DIR)/clock_tree_final.rpt \
-		--command '$(ORFS) FLOW_VARIANT=metal do-6_report do-gds && cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc \
+		--command 'mkdir -p $(METAL_DIR) && $(ORFS) FLOW_VARIANT=metal do-6_report do-gds && cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc \
 			&& $(foreach kind,def v gds spef,cp $(METAL_RESULTS)/6_final.$(kind) $(METAL_DIR)/uakari_crw.final.$(kind) &&) \
 			cp $(METAL_CHAINS) $(METAL_DIR)/scan_chains.tsv \
 			&& $(call clock_tree,6_2_clock_tree,$(METAL_RESULTS)/6_final.odb,$(METAL_RESULTS)/6_final.sdc,$(METAL_DIR)/clock_tree_final.rpt,FLOW_VARIANT=metal CLOCK_SPEF=$(METAL_RESULTS)/6_final.spef)'
