@@ -396,3 +396,23 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make signoff`` from a clean checkout beside the locked files, release 2.1 (release_2_1.rst)
+     - 0d34d17
+     - release 1.0 SIGNOFF PASS (29 checks), ECO SIGNOFF PASS (31), grade SIGNOFF PASS (31), each with ``--release``, proofs, own and hand-off checks passed; stopped in the 2.1 part on a missing folder, exit status 2
+     - +12.5 (grade), +28.7 (1.0 and 1.1)
+     - 0
+     - +9.2 (grade), +8.9
+     - 1 edge over the reserve, 0 short of tracks (grade)
+     - 0
+     - 85,108 (grade)
+     - 13,161 (grade)
+   * - ``make GRADE=1200 metal-signoff`` in the same clone after the fix (release_2_1.rst)
+     - b26faf8
+     - release 2.1 SIGNOFF PASS (31 checks) with ``--release``; proof, own checks and hand-off check passed
+     - +12.5
+     - 0
+     - +9.2
+     - 35 nets routed on M2 to M5
+     - 0
+     - 85,108
+     - 13,161
