@@ -268,6 +268,7 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. The sign-off command's own proof of such a mutant (bit 32 of the edge 0 sum in the evaluator at column 5, row 0) does not finish, and it counts as a survivor. ``make mutant-equiv`` synthesizes the RTL with that bit inverted and proves the netlist equal to that RTL and to the design's RTL, as ``make equiv`` does for the placed netlist, so the mutant is equivalent. With the sign bit inverted instead, the second proof fails.
 * The register port's cancel after a register reset (``crw_regs``, ``core_cancel``) matters most for a core clock slower than specified, which the GPU uses in its power states. The ``resets`` run abandons reads and writes in every phase of the handshake at core clock periods from 0.888 ns to 100 ns, each followed by an access in the first cycle after the reset. At 5.0 to 6.4 ns it also meets writes with a core reset at every core edge around ``reg_ack`` and reads at once after them, where a core that cleared its acknowledge at a reset would answer the write twice and the port would take the second answer for the read.
 * The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
+* Release 2.1's bench judges ``STATUS[1]`` at every ``STATUS`` read from the ports alone. A read's edge lies anywhere in a window of about 18 core edges between the ``reg_clk`` edge that samples ``reg_req`` and the one that raises ``reg_ack``, so the bench checks that some choice of read edges explains every returned bit, and pins the exact edge only where a read waits out a core reset and takes its value at edge n + 2. An abandoned ``STATUS`` read may have cleared the bit anywhere up to the next answered access in its judgement. The input_wait scenes run inside the ``resets`` run, since the sign-off command takes at most twelve runs.
 
 RTL freeze
 ----------
