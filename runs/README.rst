@@ -416,3 +416,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 85,108
      - 13,161
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, alone on the machine, three lanes
+     - 05284c4
+     - ci: 12 of 12 steps passed, 8.3 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

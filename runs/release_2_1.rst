@@ -75,4 +75,4 @@ Sampled or left to simulation
 CI
 --
 
-``make ci`` from a fresh clone of commit 82a2d33 beside the locked files, with an empty home folder and alone on the machine, passed all 12 steps in 9.1 minutes, in three lanes side by side. Commits after it change the 2.1 folder's creation, documents and records only.
+``make ci`` from a fresh clone beside the locked files, with an empty home folder and alone on the machine, passed all 12 steps in three lanes side by side: in 9.1 minutes at commit 82a2d33, and in 8.3 minutes at commit 05284c4, which holds the fix of b26faf8.
