@@ -426,3 +426,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make GRADE=1200 metal-signoff`` from a clean checkout beside the locked files, empty home folder (release_2_1.rst)
+     - e92168a
+     - grade built from synthesis; release 2.1 SIGNOFF PASS (31 checks) with ``--release``; proof, own checks and hand-off check passed; 40 minutes
+     - +12.5
+     - 0
+     - +9.2
+     - 35 nets routed on M2 to M5
+     - 0
+     - 85,108
+     - 13,161

@@ -6,7 +6,7 @@ Release 2.1 is release 2.0 with the input_wait bit of ``STATUS`` added to the 1.
 * ``make signoff`` from commit 0d34d17 rebuilt release 1.0, ran the release 1.1 ECO and built the grade, and signed off each of the three with ``--release``, with their proofs, own checks and hand-off checks. It then stopped in the 2.1 part: ``metal-finish`` copied the final DEF into the 2.1 folder, which only the sources step makes, and that step had not run yet in a clean build. It took 115 minutes and ended with exit status 2.
 * Commit b26faf8 makes the folder in ``metal-finish``. The clone was brought to that commit, and ``make GRADE=1200 metal-signoff`` in it reused the rebuilt grade, whose stages were unchanged, and ran the 2.1 part: the ECO stage, the final views, sign-off with ``--release``, the proof, the own checks and the hand-off check.
 
-A whole ``make signoff`` from a fresh clone of b26faf8 was not run, since it takes about two and a half hours. Each stage redoes its work only when the content of its inputs changes, and the fix touches no input of any stage before ``metal-finish``.
+A whole ``make signoff`` from a fresh clone of b26faf8 or later was not run, since it takes about two and a half hours. Each stage redoes its work only when the content of its inputs changes, and the fix touches no input of any stage before ``metal-finish``. The 2.1 part alone was then run from a fresh clone of commit e92168a, which holds the fix, beside the locked files with an empty home folder: ``make GRADE=1200 metal-signoff`` built the grade from synthesis, ran the ECO and gave SIGNOFF PASS with ``--release`` for release 2.1 (31 checks, record 20 of 20, frozen 15 of 15), with the proof, the own checks and the hand-off check passing, in 40 minutes with exit status 0. Its final netlist equals the recorded one byte for byte.
 
 Release run
 -----------
