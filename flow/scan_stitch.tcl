@@ -1,36 +1,5 @@
 set block [ord::get_db_block]
-
-# Port that a clock pin is fed from, through clock gates and buffers.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next "NULL"
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && ($next eq "NULL" || [[$input getMTerm] getName] eq "CLK")} {
-          set next $input
-        }
-      }
-    }
-    if {$next eq "NULL"} break
-    set net [$next getNet]
-  }
-  return ""
-}
-
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# A synchronizer's first stage may go metastable, so it must not drive a scan output.
-proc is_first_stage {inst} {
-  return [regexp {(^|[./])meta($|[$\[])} [$inst getName]]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # A domain's scan flops are cut into strips of equal count from west to east.
 # Each strip is walked north along its western half and back south along its
@@ -52,15 +21,7 @@ proc order_chains {flops count} {
     foreach entry [concat $north $south] {
       lappend order [lindex $entry 0]
     }
-    set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [is_first_stage [lindex $order $last]]} {
-      incr last -1
-    }
-    if {$last < 0 || [is_first_stage [lindex $order $last]]} {
-      utl::error FLW 931 "chain $chain holds only synchronizer first stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-    lappend chains $order
+    lappend chains [end_chain $order $chain]
   }
   return $chains
 }
@@ -101,20 +62,112 @@ proc output_net {inst} {
   return $net
 }
 
+# Driver of a flop's clock net before the tree is built: its clock gate, or the
+# clock port for the few flops that no gate serves.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  return [$net getName]
+}
+
+# Hops between flops under different clock gates cross subtrees whose
+# latencies differ by more than a short scan path takes at FF, so each needs
+# hold buffers. The flops of one gate are therefore kept together. The gate
+# groups are strung on the same strips as the flops above, by the centre of
+# their flops, and the chains are then cut from that string in equal counts,
+# which splits a group only where a cut falls inside it. The chains named in
+# long take the flops left over from equal counts.
+proc order_chains_by_gate {flops count long} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_group $inst] $inst
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    lappend keyed [list $members {*}[centre_of $members] [llength $members]]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+
+  set total [llength $flops]
+  set strips [lrepeat $count {}]
+  set counted 0
+  foreach entry $keyed {
+    set middle [expr {$counted + [lindex $entry 3] / 2}]
+    set strip [expr {min($count - 1, $middle * $count / $total)}]
+    lset strips $strip [concat [lindex $strips $strip] [list $entry]]
+    incr counted [lindex $entry 3]
+  }
+
+  set string {}
+  set x 0
+  set y 0
+  foreach strip $strips {
+    set size 0
+    foreach entry $strip {
+      incr size [lindex $entry 3]
+    }
+    set north {}
+    set south {}
+    set counted 0
+    foreach entry $strip {
+      if {$counted + [lindex $entry 3] / 2 < $size / 2} {
+        lappend north $entry
+      } else {
+        lappend south $entry
+      }
+      incr counted [lindex $entry 3]
+    }
+    foreach entry [concat [lsort -integer -index 2 $north] [lsort -integer -decreasing -index 2 $south]] {
+      set order [walk_flops [lindex $entry 0] $x $y]
+      lassign [location [lindex $order end]] x y
+      lappend string {*}$order
+    }
+  }
+
+  set base [expr {$total / $count}]
+  if {[llength $long] != $total % $count} {
+    utl::error FLW 938 "[expr {$total % $count}] chains must be one flop longer, and [llength $long] are named: $long"
+  }
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set end [expr {$start + $base + ($chain in $long) - 1}]
+    lappend chains [end_chain [lrange $string $start $end] $chain]
+    set start [expr {$end + 1}]
+  }
+  return $chains
+}
+
 # DOMAINS
 set domains [dict create clk {} reg_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set source [clock_source [$inst findITerm CLK]]
+  set source [clock_root [$inst findITerm CLK]]
   if {![dict exists $domains $source]} {
     utl::error FLW 933 "scan flop [$inst getName] is clocked from '$source'"
   }
   dict lappend domains $source $inst
 }
 
-set chains [concat \
-  [order_chains [dict get $domains clk] $::env(SCAN_CHAINS_CLK)] \
-  [order_chains [dict get $domains reg_clk] $::env(SCAN_CHAINS_REG_CLK)]]
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "strips"}]
+if {$scan_order eq "strips"} {
+  set chains [concat \
+    [order_chains [dict get $domains clk] $::env(SCAN_CHAINS_CLK)] \
+    [order_chains [dict get $domains reg_clk] $::env(SCAN_CHAINS_REG_CLK)]]
+} elseif {$scan_order eq "gates"} {
+  set chains [concat \
+    [order_chains_by_gate [dict get $domains clk] $::env(SCAN_CHAINS_CLK) $::env(SCAN_LONG_CHAINS_CLK)] \
+    [order_chains_by_gate [dict get $domains reg_clk] $::env(SCAN_CHAINS_REG_CLK) {}]]
+} else {
+  utl::error FLW 937 "SCAN_ORDER is '$scan_order', not strips or gates"
+}
 
 # STITCH
 set record [open $::env(SCAN_CHAIN_FILE) w]
