@@ -40,11 +40,31 @@ FULL_RUN = +test=workload +period_ns=0.833
 else
 $(error GRADE is 1200 or unset)
 endif
+
+# RELEASE=2.2 with GRADE=1200 lays the grade out again from release 2.1's sources,
+# with the scan chains kept together by clock gate, in a folder of its own.
+RELEASE ?=
+ifeq ($(RELEASE),)
+RELEASE_PATCHES =
+FINAL_CHAINS = $(SCAN_CHAIN_FILE)
+else ifeq ($(GRADE)-$(RELEASE),1200-2.2)
+BUILD_DIR := $(abspath $(BUILD))/grade_1200_recovery
+FLOW_CONFIG = flow/config_1200_recovery.mk
+FLOW_CONFIG_BASE = flow/config_1200.mk
+SIGNOFF_CONFIG = signoff/uakari_crw_1200_recovery.toml
+RELEASE_PATCHES = eco/status_wait.patch
+CTS_SCAN_TCL = scan_common.tcl scan_leaf_order.tcl cts_scan_repair.tcl
+export SCAN_CHAIN_CTS_FILE = $(BUILD_DIR)/scan_chains_cts.tsv
+FINAL_CHAINS = $(SCAN_CHAIN_CTS_FILE)
+else
+$(error RELEASE is 2.2 with GRADE=1200, or unset)
+endif
 SDC = $(SDC_STEM).sdc
 # $(call copy_sdc,FILE): the flow's constraints as FILE. A grade's file sources the common one
 # from its own folder, so the flow gets a file that sources it there.
 copy_sdc = $(if $(GRADE),echo "source $(abspath $(SDC))" > $(1),cp $(SDC) $(1))
-FLOW_CONFIG_INPUTS = --input flow/config.mk $(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),--input $(FLOW_CONFIG))
+FLOW_CONFIG_INPUTS = --input flow/config.mk $(if $(filter-out flow/config.mk,$(FLOW_CONFIG)),--input $(FLOW_CONFIG)) \
+	$(if $(FLOW_CONFIG_BASE),--input $(FLOW_CONFIG_BASE))
 NETLIST = $(BUILD_DIR)/synth/uakari_crw.v
 WORK_HOME = $(BUILD_DIR)/flow
 RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/base
@@ -67,7 +87,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)"
 
 FLOORPLAN_TCL = rc.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl
-PLACE_TCL = rc.tcl pins.tcl scan_stitch.tcl hold_room.tcl write_def.tcl $(GRADE_PLACE_TCL)
+PLACE_TCL = rc.tcl pins.tcl scan_common.tcl scan_stitch.tcl hold_room.tcl write_def.tcl $(GRADE_PLACE_TCL)
 STAGE = $(PYTHON) scripts/stage.py --stamps $(BUILD_DIR)/stamps --times $(BUILD_DIR)/stage_times.tsv
 FLOW_VALUES = --value '$(PNR_EXE)' --value '$(NUM_CORES)' --value '$(DONT_USE)' --value '$(FLOW_HOME)'
 
@@ -125,13 +145,33 @@ check: $(addprefix check-,$(MODES))
 		--lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef
 	$(if $(GRADE),$(call shared_inputs,$(PLACED_NETLIST)))
 
+# SCAN PATHS
+# Release 2.2 keeps each clock gate's flops together on the chains. At most one
+# hop a gate group crosses to another gate, less one a domain, and two more a
+# chain whose end moved off a synchronizer's first stage: 481 groups in two
+# domains and 17 chains give 513. No chain is longer than release 2.1's
+# longest, and on the final netlist at most 1,000 hold buffers lie on scan paths.
+SCAN_HOPS_ACROSS = 513
+SCAN_LENGTH = 1012
+SCAN_HOLDS = 1000
+scan_paths = $(PYTHON) scripts/scan_paths.py $(1) --chains $(2) \
+	--lef $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_LEF)/fakeram*.lef $(3)
+
+.PHONY: scan-hops scan-holds
+
+scan-hops: place
+	$(call scan_paths,$(PLACED_NETLIST),$(SCAN_CHAIN_FILE),--max-hops-across $(SCAN_HOPS_ACROSS) --max-length $(SCAN_LENGTH))
+
+scan-holds: $(LAYOUT_STAGE)
+	$(call scan_paths,$(LAYOUT_NETLIST),$(LAYOUT_CHAINS),--max-hops-across $(SCAN_HOPS_ACROSS) --max-length $(SCAN_LENGTH) --max-scan-holds $(SCAN_HOLDS))
+
 ci-place: check picture
 
 # CLOCK TREE, ROUTING AND FINISH
 # Routing may take twice the threads of the other stages.
 ROUTE_CORES = 8
 REPORTS = $(WORK_HOME)/reports/asap7/uakari_crw/base
-CTS_TCL = rc.tcl cts_setup.tcl cts_repair.tcl
+CTS_TCL = rc.tcl cts_setup.tcl cts_repair.tcl $(CTS_SCAN_TCL)
 FINAL_DEF = $(BUILD_DIR)/uakari_crw.final.def
 FINAL_NETLIST = $(BUILD_DIR)/uakari_crw.final.v
 FINAL_GDS = $(BUILD_DIR)/uakari_crw.final.gds
@@ -145,6 +185,7 @@ cts: place
 	@$(STAGE) cts --input $(RESULTS)/3_place.odb --input $(RESULTS)/3_place.sdc --input $(SDC) $(FLOW_CONFIG_INPUTS) \
 		$(foreach file,$(CTS_TCL),--input flow/$(file)) --input scripts/clock_tree.tcl $(FLOW_VALUES) \
 		--output $(RESULTS)/4_cts.odb --output $(RESULTS)/4_cts.sdc --output $(BUILD_DIR)/clock_tree_cts.rpt \
+		$(if $(filter-out $(SCAN_CHAIN_FILE),$(FINAL_CHAINS)),--input $(SCAN_CHAIN_FILE) --output $(FINAL_CHAINS)) \
 		--command '$(ORFS) do-cts && $(call clock_tree,4_2_clock_tree,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.sdc,$(BUILD_DIR)/clock_tree_cts.rpt)'
 
 grt: cts
@@ -227,21 +268,33 @@ eco-mutant-equiv: eco-source
 	@$(MAKE) --no-print-directory mutant-equiv MUTANT_FILES=$(ECO_DIR)/files.f MUTANT_DIR=$(ECO_DIR)/mutant_accept
 
 # The grade's steps of CI: its function checks, and its flow through placement with
-# the proof and the early sign-off run.
-GRADE_CI_STEPS = grade-function grade-ci-place grade-equiv grade-early
+# the proof and the early sign-off run. Release 2.0's placement must fail the
+# bound on scan hops that release 2.2's is held to.
+GRADE_CI_STEPS = grade-function grade-ci-place grade-equiv grade-early grade-scan-hops-old
 METAL_CI_STEPS = grade-metal-function grade-metal-bench-old grade-metal-mutant-equiv
+RECOVERY_CI_STEPS = recovery-ci-place recovery-scan-hops recovery-equiv recovery-early
 
-.PHONY: eco-mutant-equiv grade-signoff final-equiv $(GRADE_CI_STEPS) $(METAL_CI_STEPS)
+.PHONY: eco-mutant-equiv grade-signoff final-equiv scan-hops-old $(GRADE_CI_STEPS) $(METAL_CI_STEPS) $(RECOVERY_CI_STEPS)
 
 $(GRADE_CI_STEPS) $(METAL_CI_STEPS):
 	@$(MAKE) --no-print-directory GRADE=1200 FUNCTION_CHECKS=lock,design,bench $(patsubst grade-%,%,$@)
 
-# CI runs three lanes side by side, each in build folders of its own: release 1.0 and the
-# 1.1 ECO, the grade, and the 2.1 ECO's sources.
-CI_LANES = base grade metal
+$(RECOVERY_CI_STEPS):
+	@$(MAKE) --no-print-directory GRADE=1200 RELEASE=2.2 $(patsubst recovery-%,%,$@)
+
+scan-hops-old: place
+	@if $(MAKE) --no-print-directory scan-hops > $(BUILD_DIR)/scan_hops_old.log 2>&1; then \
+		cat $(BUILD_DIR)/scan_hops_old.log; echo "scan-hops-old: this placement passed release 2.2's bound on scan hops"; exit 1; fi
+	@grep -q "^scan paths: FAIL: hops across" $(BUILD_DIR)/scan_hops_old.log || { tail -5 $(BUILD_DIR)/scan_hops_old.log; exit 1; }
+	@echo "scan-hops-old: release 2.0's placement fails release 2.2's bound as it must: $$(grep '^scan paths' $(BUILD_DIR)/scan_hops_old.log)"
+
+# CI runs four lanes side by side, each in build folders of its own: release 1.0 and the
+# 1.1 ECO, the grade, the 2.1 ECO's sources, and release 2.2.
+CI_LANES = base grade metal recovery
 CI_STEPS_base = model function eco-function mutant-equiv eco-mutant-equiv
 CI_STEPS_grade = $(GRADE_CI_STEPS)
 CI_STEPS_metal = $(METAL_CI_STEPS)
+CI_STEPS_recovery = $(RECOVERY_CI_STEPS)
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 # FUNCTIONAL ECO OF RELEASE 1.1
@@ -251,7 +304,7 @@ CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 ECO_SIGNOFF_CONFIG = signoff/uakari_crw_eco.toml
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/eco
-ECO_PATCHES = eco/register_port.patch
+ECO_PATCHES = eco/register_port.patch $(RELEASE_PATCHES)
 ECO_SOURCES = design.json $(wildcard rtl/* tb/* tests/*.py model/*.py)
 ECO_NETLIST = $(ECO_DIR)/synth/uakari_crw.v
 
@@ -453,7 +506,7 @@ LAYOUT_DIR = $(BUILD_DIR)
 LAYOUT_RESULTS = $(RESULTS)
 LAYOUT_STAGE = finish
 LAYOUT_PREFIX =
-LAYOUT_CHAINS = $(SCAN_CHAIN_FILE)
+LAYOUT_CHAINS = $(FINAL_CHAINS)
 LAYOUT_BENCH_DIR = $(if $(GRADE),$(ECO_DIR)/src/tb,tb)
 LAYOUT_SCAN_OPTIONS = $(if $(GRADE),--cancel)
 endif
@@ -472,12 +525,13 @@ final-checks: $(LAYOUT_STAGE)
 	done; \
 	$(SLVT_SHARE) $(LAYOUT_DEF) || failed=$$((failed + 1)); \
 	$(if $(GRADE),$(call shared_inputs,$(LAYOUT_NETLIST)) || failed=$$((failed + 1));) \
+	$(if $(RELEASE),$(MAKE) --no-print-directory scan-holds || failed=$$((failed + 1));) \
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # A release run fails on any open item. Release 1.0 is rebuilt and signed off first, then
-# the functional ECO of release 1.1 is signed off on its layout, then the 1.2 GHz grade
-# and its metal-only ECO of release 2.1. Its hand-off views are
+# the functional ECO of release 1.1 is signed off on its layout, then the 1.2 GHz grade,
+# its metal-only ECO of release 2.1 and its new layout of release 2.2. Its hand-off views are
 # built first, since the sign-off run holds the committed ones equal to them, and
 # checked last.
 SIGNOFF_FLAGS ?= --release
@@ -488,6 +542,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 grade-signoff || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 metal-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 RELEASE=2.2 grade-signoff || status=1; \
 	exit $$status
 
 eco-signoff: eco-finish views
@@ -657,7 +712,9 @@ handoff: handoff-models handoff-trial
 PATH_CLASSES_TCL ?= scripts/path_classes.tcl
 PATH_CLASSES_WORK = $(LAYOUT_DIR)/path_classes
 PATH_CLASSES_REPORT = $(LAYOUT_DIR)/path_classes.rpt
-SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(notdir $(basename $(if $(filter metal,$(LAYOUT)),$(METAL_SIGNOFF_CONFIG),$(SIGNOFF_CONFIG))))/parasitics
+# A sign-off run writes to a folder named after its configuration's name key.
+SIGNOFF_NAME ?= $(if $(filter metal,$(LAYOUT)),uakari_crw_1200-eco,$(if $(RELEASE),uakari_crw_1200-recovery,$(notdir $(basename $(SIGNOFF_CONFIG)))))
+SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(SIGNOFF_NAME)/parasitics
 path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(LAYOUT_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(LAYOUT_RESULTS)/6_final.spef)
 PATH_CLASSES_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(foreach macro,$(SRAM_MACROS),$(PLATFORM_LEF)/$(macro).lef)
