@@ -1,7 +1,7 @@
 Uakari-CRW design review
 ========================
 
-The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled. Rows R27 to R34 come from the review of the 1.2 GHz grade, which worked the grade's budgets, spare cells and synthesis change through the requirements, the plan's grade section and the trial's path-class table, with the measured figures of release 1.1 and of the grade's first layout, before the grade's layout was settled. Rows R35 to R41 come from the review of release 2.1, which worked the clear and a wait at one edge, abandoned reads, waits around a core reset and at scan exit, hold on the new flop, inverters from spares, dead gates, the gate table and the budgets through the requirements, the changed interface text and the plan's ECO section of the first ECO run. That review also found no fault in the gate table for any address, enable or reset value, in the NOR2 inverters or in the spares left wired, and asked that the reset copy that clears the flag be named, which the plan now does.
+The plan was reviewed before any design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the plan now carries, and the test or run that covers it. Faults found later are added at the end. Rows R19 to R26 come from the review of the release 1.1 change to the register port, which worked register and core resets in every phase of the handshake, both reset orders and core clock periods from 0.888 to 100 ns through the changed interface text and the plan's register port section without the RTL, before the patch was settled. Rows R27 to R34 come from the review of the 1.2 GHz grade, which worked the grade's budgets, spare cells and synthesis change through the requirements, the plan's grade section and the trial's path-class table, with the measured figures of release 1.1 and of the grade's first layout, before the grade's layout was settled. Rows R35 to R41 come from the review of release 2.1, which worked the clear and a wait at one edge, abandoned reads, waits around a core reset and at scan exit, hold on the new flop, inverters from spares, dead gates, the gate table and the budgets through the requirements, the changed interface text and the plan's ECO section of the first ECO run. That review also found no fault in the gate table for any address, enable or reset value, in the NOR2 inverters or in the spares left wired, and asked that the reset copy that clears the flag be named, which the plan now does. Rows R42 to R56 come from the review of release 2.2, which worked hold and setup at a hop between two gate groups, the two clock domains, chain ends at synchronizers, spare flops, a top-level shift test built from release 2.1's chain file and the chain lengths through the requirements, the plan's Scan and release 2.2 sections and the interface note's Scan section, with the chain files of release 2.1 and of 2.2's first placement. It found the domains kept apart, no chain ending on a first stage, no spare flop on a chain, each gate's flops together, a split group starting from its chain's scan input as the plan says, and the hop bound and buffer estimate correct.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,78 @@ The plan was reviewed before any design work against the requirements alone, by 
      - Low
      - The final logic has fourteen gates, after the inverter of ``tri_ready`` was dropped for the register's inverted output, and the plan counts sixteen spares with the flop and the scan buffer.
      - ECO stage edit list.
+   * - R42
+     - The plan put release 2.2 below the area target, while its own estimate, 500 um2 off 2.1's 13,161 um2, gave 12,661 um2, above 12,600. It also counted 9,000 hold buffers going where only 8,663 lie on scan paths.
+     - High
+     - The plan derives the saving from the 8,663 buffers and their sizes and says that the area target holds only if the tree and setup repair come out no larger than in 2.1.
+     - Sign-off's cell count and area on the 2.2 layout, in the release record.
+   * - R43
+     - The interface note took a chain's inversion from its length alone, while repair may have put inverters of functional logic on the path to ``scan_out``, and every chain of 2.2 has new first and last flops.
+     - High
+     - The interface note gives the inversion at each position and at ``scan_out`` and the chains' lengths with their inversion, and says that the ports add none.
+     - The scan shift check on the final netlist, which checks every ``scan_out`` against its chain's length and every flop at its position (``make GRADE=1200 RELEASE=2.2 final-checks``).
+   * - R44
+     - The plan said only that spare flops stay off the chains. An ECO that puts one on a chain, as 2.1's did, changes that chain's length and inversion and may add a hop across gates.
+     - High
+     - The plan gives the rule for a later ECO: the flop joins the chain of the nearest flop under the same clock, next to that gate's run, and the chain file, the length table and the scan checks follow it.
+     - A rule for a later change only. No ECO has been made on release 2.2.
+   * - R45
+     - The interface note said that the block has full scan without naming the 76 spare flops that are on no chain and unclocked, which a top's scan rules will report.
+     - Medium
+     - The interface note names them, says that they are unclocked and on no chain, and how a change uses one.
+     - Interface note, Scan section.
+   * - R46
+     - The interface note placed input_wait in chain 9, and the plan said that only the chain order changes, while in 2.2 the flag is a synthesized flop in chain 10.
+     - Medium
+     - Both say where the flag is in 2.2 and that the netlist is a new layout's.
+     - The chain file in release 2.2's views.
+   * - R47
+     - Nothing was said to check the chain file handed over, written after the tree, against the final netlist.
+     - Medium
+     - The final checks read the chain file of the step after the tree, which sign-off holds equal to the one in the views.
+     - ``make scan-holds`` (every scan input and scan output fed from the file's flop before it) and the scan shift check (every flop at its position), both on the final netlist, and sign-off's rebuilt check of ``views/1200_recovery/scan_chains.tsv``.
+   * - R48
+     - The interface note did not say which end of a chain is position 0, what a flop holds at position p, or how fast shift runs.
+     - Medium
+     - The interface note gives the chain file's order, the inversion at each position and the shift clocks.
+     - Interface note, Scan section.
+   * - R49
+     - Taking out buffer power lowers the full-load figure more than idle, so the idle ratio rises, and the plan did not name the 15% limit.
+     - Medium
+     - The plan names the limit and the check.
+     - The idle ratio of the own checks on the 2.2 netlist, in the release record.
+   * - R50
+     - The plan's claim that a hop's setup in ``shift`` has over 4 ns "whatever the skew" had no figure, and it named no check of hold on the hops at FF.
+     - Low
+     - The plan gives the skew's size and names sign-off's hold in ``shift`` at FF and the modes' case on ``scan_en``.
+     - Sign-off's slack in ``shift`` at SS and FF on the 2.2 layout.
+   * - R51
+     - The order read as if the ``reg_clk`` groups joined the 16 ``clk`` strips.
+     - Low
+     - The plan orders each domain on its own.
+     - ``make scan-hops``, which checks each chain's clock.
+   * - R52
+     - "The last other flop" was unclear, and no check of the chain ends was named.
+     - Low
+     - The plan says which flop moves and names the checks.
+     - ``make scan-hops`` and ``make scan-holds``, which fail on a chain ending on a first stage (seen on a chain file cut short, in the release record).
+   * - R53
+     - The length table's column "Chains 0 to 15" read 1,011 while two of them have 1,012, and it gave no inversion.
+     - Low
+     - The table lists the chains by length with their inversion.
+     - Interface note, Scan section.
+   * - R54
+     - "Drop-in" held for pins, outline and function but not for scan patterns by position or the timing models.
+     - Low
+     - The integration notes say what changes for the top: the chain order and the timing models' figures.
+     - Integration notes, release 2.2.
+   * - R55
+     - The plan's claim that scan wire stays about as it was had no check behind it.
+     - Low
+     - The plan gives the measured sum of hop lengths, which grew.
+     - ``scripts/scan_paths.py --def`` on the final 2.1 and 2.2 layouts: 34.8 mm and 40.9 mm.
+   * - R56
+     - The check that release 2.0's placement fails the hop bound was taken for a second placement in CI and for a test of a build script.
+     - Low
+     - None. It reads the placement that the grade's CI steps already build, and it shows the project's own hop check failing on a bad input, as every check that the project writes must.
+     - CI step ``grade-scan-hops-old``.

@@ -118,27 +118,37 @@ Release 2.0 adds a 1.2 GHz grade beside release 1.1. Both are the same design, t
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 27 27 28
+   :widths: 14 20 22 22 22
 
    * - View
      - Release 1.1, 1.125 GHz
      - Release 2.0, 1.2 GHz grade
      - Release 2.1, 1.2 GHz grade with input_wait
+     - Release 2.2, 2.1 laid out again
    * - LEF
      - ``views/uakari_crw.lef``
      - ``views/1200/uakari_crw.lef``, equal to release 1.1's byte for byte
      - ``views/1200_eco/uakari_crw.lef``, equal to release 2.0's byte for byte
+     - ``views/1200_recovery/uakari_crw.lef``, equal to release 2.1's byte for byte
    * - Liberty
      - ``views/uakari_crw_{slow,typ,fast}.lib``
      - ``views/1200/uakari_crw_{slow,typ,fast}.lib``
      - ``views/1200_eco/uakari_crw_{slow,typ,fast}.lib``
+     - ``views/1200_recovery/uakari_crw_{slow,typ,fast}.lib``
+   * - Scan chains
+     - ``build/eco/scan_chains.tsv``
+     - ``build/grade_1200/scan_chains.tsv``
+     - ``build/grade_1200/metal/scan_chains.tsv``
+     - ``views/1200_recovery/scan_chains.tsv``
    * - GDS, netlist, SPEF, SDC
      - ``make handoff LAYOUT=eco`` in ``build/eco/handoff/``
      - ``make handoff GRADE=1200`` in ``build/grade_1200/handoff/``
      - ``make handoff GRADE=1200 LAYOUT=metal`` in ``build/grade_1200/metal/handoff/``
+     - ``make handoff GRADE=1200 RELEASE=2.2`` in ``build/grade_1200_recovery/handoff/``
    * - Constraints
      - ``constraints/uakari_crw_func.sdc``, ``_shift.sdc``
      - ``constraints/uakari_crw_1200_func.sdc``, ``_shift.sdc``
+     - the same as release 2.0
      - the same as release 2.0
 
 The top chooses a grade by the views that it reads, and needs no other change. Outline, pin names, pin layers, pin shapes and pin places, the M8 and M9 straps and the obstructions are the same, so a floorplan of the top serves both grades, in every allowed orientation. What differs is inside the macro: the grade's netlist has its own cells, clock tree, scan chain order and spare cells, and its Liberty models have their own arcs and clock latencies. The top must time the grade with ``clk`` at 0.833 ns, the same port budgets in picoseconds and the same derates on the instance, and balance its tree against the grade's model latencies. The scan chain file of each grade is written by its own flow, and the chain lengths differ.
@@ -377,14 +387,16 @@ The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 16 16 16 16 16
 
    * - Chains
      - Release 1.0
      - Release 1.1
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - 0 to 4, 6, 7, 11 to 14 (``clk``)
+     - 1,011
      - 1,011
      - 1,011
      - 1,011
@@ -394,9 +406,11 @@ The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``
      - 1,014
      - 1,011
      - 1,011
+     - 1,011
    * - 8
      - 1,011
      - 1,007
+     - 1,011
      - 1,011
      - 1,011
    * - 9
@@ -404,12 +418,15 @@ The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``
      - 1,011
      - 1,011
      - 1,012
+     - 1,012
    * - 10
      - 1,012
      - 1,012
      - 1,011
      - 1,011
+     - 1,011
    * - 15
+     - 1,012
      - 1,012
      - 1,012
      - 1,012
@@ -419,5 +436,6 @@ The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``
      - 78
      - 78
      - 78
+     - 78
 
-Release 2.1 adds the input_wait flag to chain 9. The spare flops of the grade are on no chain. The scan shift simulation on the final netlist (``make scan-sim``) shifts a pattern through every chain and then checks the reset after the shift.
+Release 2.1 adds the input_wait flag to chain 9. Release 2.2 keeps every chain's length from 2.1, and with it each chain's inversion, but orders the flops anew, with the flops of one clock gate together. A top-level test that only flushes the chains serves both, and one that loads or reads given flops must be built again from 2.2's chain file. In 2.2 the flag is the synthesized ``u_core_regs.input_wait`` in chain 10. The spare flops of the grade are on no chain. The scan shift simulation on the final netlist (``make scan-sim``) shifts a pattern through every chain and then checks the reset after the shift.

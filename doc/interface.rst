@@ -292,4 +292,25 @@ Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cy
 Scan
 ----
 
-The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones. The flip-flops keep their inverted value, so a chain inverts its data once for each flip-flop. In release 2.1 the input_wait flag is one more flip-flop in chain 9, so that chain is one flip-flop longer than in release 2.0 and inverts its data once more. The layout's chain file gives every chain's order. After a shift the block needs a functional reset of both domains, in the order given under Reset.
+The block has full scan. ``scan_en`` high opens every clock gate and selects the scan path of every flip-flop. Chains 0 to 15 hold the ``clk`` flip-flops and chain 16 the ``reg_clk`` ones, so no chain crosses between the clocks. Shift is specified with both clocks at 5.0 ns (``constraints/uakari_crw_1200_shift.sdc``). The scan flip-flops have only an inverted output, which drives the next scan input, so a chain inverts its data once for each flip-flop. The chain file lists each chain's flip-flops by position, position 0 next to ``scan_in``. The flip-flop at position p holds a bit shifted in inverted p times, and its output carries it inverted p + 1 times. In a chain of L flip-flops the bit reaches ``scan_out`` after L shifts, inverted L times. The ports add no inversion.
+
+The layout also holds 76 spare scan flip-flops (``spare_*_sdfh``) for metal-only changes. They are on no chain, and their clock, data, scan and enable inputs are on their group's tie-low net, so they are not clocked. A change that uses one clocks it and puts it on a chain, as release 2.1 did. In release 2.1 the input_wait flag is one more flip-flop in chain 9, so that chain is one flip-flop longer than in release 2.0 and inverts its data once more. The layout's chain file gives every chain's order. After a shift the block needs a functional reset of both domains, in the order given under Reset.
+
+.. list-table:: Chain lengths of the 1.2 GHz grade in flip-flops
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Release
+     - 1,011, inverting
+     - 1,012, not inverting
+     - 78, not inverting
+   * - 2.0
+     - chains 0 to 14
+     - chain 15
+     - chain 16
+   * - 2.1 and 2.2
+     - chains 0 to 8 and 10 to 14
+     - chains 9 and 15
+     - chain 16
+
+Release 2.2 orders the flip-flops of each chain anew, with those of one clock gate next to each other, so the flip-flop at a given chain position differs from release 2.1's. Its input_wait flag is a synthesized flip-flop (``u_core_regs.input_wait``) among the ungated ``clk`` flip-flops of chain 10, where 2.1 had it in a spare flip-flop of chain 9. The length of every chain, and so how often it inverts from ``scan_in`` to ``scan_out``, is release 2.1's. A shift test that only flushes data through the chains runs unchanged on 2.2. A test that loads or reads given flip-flops must be built again from release 2.2's chain file, which is in its views (``views/1200_recovery/scan_chains.tsv``).

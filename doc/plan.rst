@@ -198,7 +198,7 @@ The tree builder sees no SRAM clock pin. Each SRAM is hung afterwards on its own
 Scan
 ----
 
-The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required, in the power-up order, because the register port can hold a pending write from the shift (review rows R13, R18 and R19).
+The block has full scan with ``SDFHx*`` flops, which have only an inverted output, so chains invert. The layout flow swaps the flops after the floorplan and stitches sixteen chains in the ``clk`` domain and one in the ``reg_clk`` domain by placement. Release 2.2 keeps each clock gate's flops together on the chains (Release 2.2, below). The ICG test enable is ``scan_en``. No chain ends on a synchronizer's first stage. After a shift a functional reset of both domains is required, in the power-up order, because the register port can hold a pending write from the shift (review rows R13, R18 and R19).
 
 Floorplan
 ---------
@@ -604,3 +604,35 @@ Layers and size
 ~~~~~~~~~~~~~~~
 
 The ECO's sign-off configuration ``signoff/uakari_crw_1200_eco.toml`` freezes the 2.0 grade's final layout: ports, pins, pin order, outline, the base layers (every cell, fill, taps and ties, in the same place) and the wires and vias of V5, M6 to M9, V6 to V9 and Pad. The router gets M2 to M5 for the touched nets. A net that loses a pin is routed again from scratch and must lie below M6, and a net that gains one keeps its wires and gets a branch. The edit touches 35 nets: 16 new ones, the 7 tie nets of the groups it takes from, and 12 nets of the layout (``tri_valid``, ``tri_ready``'s register output, four address bits, the clock gate's enable, the reset copy, the snapshot's old data input, the clock leaf, the scan net and the scan enable). The goals are 0 cells added, removed, resized and moved, and at most 70 nets rerouted, the 35 with as many again for neighbours that the router moves.
+
+Release 2.2: scan chains by clock gate
+--------------------------------------
+
+Release 2.2 lays the 1.2 GHz grade out again from synthesis, with release 2.1's function, pins and outline, to take back the hold buffers that the scan chains cost. It is a drop-in for 2.1. On release 2.1's final netlist 8,663 of the 9,662 hold buffers lie between a flop's output and a scan input, 8,602 of them on hops between flops under different clock gates. The chains were stitched in strips by place, so 11,552 of the 16,239 hops cross from one gate's subtree to another's, and those subtrees' latencies differ by more than a short scan path takes at FF. Of the 4,687 hops within one gate, 22 carry a hold buffer. The counts are those of ``scripts/scan_paths.py`` on the netlist and chain file of the 2.1 build.
+
+The sources are release 2.1's: the 1.0 sources with ``eco/register_port.patch`` and ``eco/status_wait.patch``, synthesized together, so the input-wait flag is an ordinary synthesized register. The bench, constraints, floorplan, pins, supply grid, spare cells and repair settings are the grade's, and the layout's settings differ from the grade's only in the chain order (``flow/config_1200_recovery.mk``). The netlist differs from release 2.1's as any new layout's does, and the flag is the synthesized ``u_core_regs.input_wait`` and no longer a spare flop.
+
+Chain order
+~~~~~~~~~~~
+
+* After the first global placement, where the grade already stitches, every scan flop is grouped by the cell that drives its clock pin. That is one of the 479 clock gates, or the clock port for the 17 ``clk`` flops (the input-wait flag among them) and 5 ``reg_clk`` flops that no gate serves, 481 groups in all. Each clock domain is ordered on its own. The ``clk`` groups are placed by their flops' centre on 16 strips of about equal flop count from west to east, and each strip is walked north along its western half and back south along its eastern half. Within a group the flops are walked nearest first, from the last flop of the group before.
+* The string of ``clk`` flops is then cut into chains 0 to 15 of 1,011 flops, with chains 9 and 15 one flop longer, so that every chain has exactly release 2.1's length and inverts its data as often. No chain is longer than 2.1's longest (1,012). The ``reg_clk`` groups are strung on one strip in the same way and make chain 16, of 78 flops.
+* The chains are stitched at placement because repair after placement and the tree must see the scan nets, and the placement checks and the proof in CI read the chain file. The clock leaves exist only after the tree, so a hook after the tree and before its timing repair (``flow/scan_leaf_order.tcl``) orders each run of one gate's flops again: leaf by leaf, nearest leaf first from the flop before the run, and within a leaf nearest first. The runs keep their order and their flops, so the hops across gates do not change. Each chain keeps its scan-in net and its last flop, because repair may have routed the last flop's output to ``scan_out`` through inverters that it shares with functional logic. Scan inputs that move leave repair buffers without a load, and those are removed. The chain file of that step is the layout's, and release 2.2's views carry it.
+* A chain never ends on a synchronizer's first stage. Where a cut leaves one at the end, the chain's last flop that is no first stage moves to its end. The step after the tree keeps every chain's last flop. ``make scan-hops`` and ``make scan-holds`` fail on a chain that ends on a first stage.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+* Hops across gates: each boundary between two groups on the string of a domain is one hop, or none where a cut falls on it, and a last flop moved off a first stage adds at most two. That bounds the hops across gates at 481 - 2 + 2 x 17 = 513, which CI holds the placement to (``make scan-hops``). Release 2.0's placement must fail the same bound in CI.
+* Hold buffers on scan paths: on release 2.1, 65% of the hops across gates carried hold buffers, 1.15 on each. About 480 such hops should then take about 360 buffers, and the hops within gates a few more where they pass between leaves. The target is at most 1,000, checked on the final netlist (``make scan-holds``, part of the own checks of release 2.2).
+* A gate group that a cut splits ends one chain and begins the next. The first flop of the second part takes its scan input from that chain's ``scan_in`` port through its port buffer, as every chain's first flop does, so no hop joins two chains and the split adds no hop across gates.
+* No hop joins the ``clk`` and ``reg_clk`` domains. Chains 0 to 15 hold ``clk`` flops and chain 16 ``reg_clk`` flops, as before.
+* Mode ``shift`` runs both clocks at 5.0 ns with ``scan_en`` held at 1, and mode ``func`` holds it at 0, so the hops are timed only in ``shift``. A hop's setup there has the period less a flop's delay, a short wire and a skew of tens of picoseconds, over 4 ns to spare. Hold at FF is what the order changes, and sign-off's hold in ``shift`` at FF judges every hop.
+* Of the 8,663 hold buffers on scan paths about 8,300 should go. At 0.06 to 0.09 um2 each (``BUFx2`` to ``BUFx4``, most of them the smaller) that is 500 to 700 um2 and about 8,300 placed cells off release 2.1's 13,161 um2 and 85,108 cells. The cell target of 79,000 then holds with room, and the area target of 12,600 um2 only if the tree and setup repair come out no larger than in 2.1, which a new layout does not promise. The run record gives the measured figures.
+* Scan wire changes in two ways. Hops within a gate are short, but a group is placed by its centre, and the nearest-first walk through a spread group ends with long hops. We expected the two to balance. On the released 2.2 layout the sum of hop lengths (flop to flop, Manhattan) is 40.9 mm against 34.8 mm in 2.1, so scan wire grows by about 6 mm, 1.4% of the block's 431 mm of signal wire. The order by leaf after the tree took it from 46.1 mm at placement to 40.9 mm.
+* The hold buffers took 0.59 of 27.02 mW of standard-cell power at full load in 2.1. They switch with every functional change of the flop that drives them, so most of that power should go. That lowers the full load more than idle, so the idle ratio rises a little. It is checked against its 15% limit by the own checks of release 2.2.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are release 2.0's: 76 groups (46 on the grid and 30 near the register port, merge, writer and drain lanes), each a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter, a BUFx4 and a tie-low cell, placed by query after global placement. The 2.1 ECO took 16 spares from 7 groups (14 gates, the flop and the buffer) and found every kind that it needed within 9 um of the register port, so the mix did not limit it. The next change is not known, and in a new layout every group is free again, so we keep the count and the mix. The spare flops stay off the chains and unclocked. A later change that uses one clocks it from the gate or free leaf that its logic needs and puts it on the chain of the nearest flop under that same clock, next to that gate's run, so that it adds no hop across gates. That chain then grows by one flop and inverts once more, and the change's chain file, the interface note's length table and the scan checks on its netlist follow it, as in release 2.1.
