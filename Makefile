@@ -53,6 +53,7 @@ FLOW_CONFIG = flow/config_1200_recovery.mk
 FLOW_CONFIG_BASE = flow/config_1200.mk
 SIGNOFF_CONFIG = signoff/uakari_crw_1200_recovery.toml
 RELEASE_PATCHES = eco/status_wait.patch
+GRADE_PLACE_TCL += port_places.tcl
 CTS_SCAN_TCL = scan_common.tcl scan_leaf_order.tcl cts_scan_repair.tcl
 export SCAN_CHAIN_CTS_FILE = $(BUILD_DIR)/scan_chains_cts.tsv
 FINAL_CHAINS = $(SCAN_CHAIN_CTS_FILE)

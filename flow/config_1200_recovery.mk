@@ -10,3 +10,7 @@ export SCAN_ORDER = gates
 # too, so that every chain has 2.1's length and inverts its data as often.
 export SCAN_LONG_CHAINS_CLK = 9 15
 export POST_CTS_TCL = $(FLOW_DIR)/cts_scan_repair.tcl
+
+# PORT BUFFERS
+# Every port buffer is placed at its pin before legalization (port_places.tcl).
+export PORT_BUFFERS_AT_PINS = 1

@@ -8,5 +8,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source [file join $hook_dir port_buffers.tcl]
+if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
+  source [file join $hook_dir port_places.tcl]
+}
 source [file join $hook_dir spare_cells.tcl]
 source [file join $hook_dir hold_room.tcl]
