@@ -75,17 +75,17 @@ uakari_crw_1200-recovery,bench_cycles,6868
 uakari_crw_1200-recovery,bench_entries_per_cycle,2
 uakari_crw_1200-recovery,bench_window_end_ns,5320.5
 uakari_crw_1200-recovery,bench_window_start_ns,1900.27
-uakari_crw_1200-recovery,cell_area_um2,12529.4
+uakari_crw_1200-recovery,cell_area_um2,12523.4
 uakari_crw_1200-recovery,core_area_um2,24292.5
 uakari_crw_1200-recovery,die_area_um2,24984.7
 uakari_crw_1200-recovery,die_aspect_ratio,1.5
 uakari_crw_1200-recovery,excepted_endpoints,940
 uakari_crw_1200-recovery,exceptions,6
-uakari_crw_1200-recovery,hold_slack_ns,0.01067
+uakari_crw_1200-recovery,hold_slack_ns,0.010417
 uakari_crw_1200-recovery,max_delays_ns,0.833
 uakari_crw_1200-recovery,period_ns,0.833
-uakari_crw_1200-recovery,power_mw,38.5906
-uakari_crw_1200-recovery,setup_slack_ns,0.020993
+uakari_crw_1200-recovery,power_mw,38.6449
+uakari_crw_1200-recovery,setup_slack_ns,0.023649
 uakari_crw_1200-recovery,synth_cells,64967
 uakari_crw_1200-recovery,timed_endpoints,67574
-uakari_crw_1200-recovery,wire_length_um,428579
+uakari_crw_1200-recovery,wire_length_um,427986
