@@ -558,7 +558,9 @@ eco-signoff: eco-finish views
 # of its final netlist, the own checks and the hand-off check.
 GRADE_SIGNOFF_FLAGS ?= --release
 
+# Release 2.2's frozen check reads release 2.1's final layout, which is built first.
 grade-signoff: finish views
+	$(if $(RELEASE),$(MAKE) --no-print-directory GRADE=1200 RELEASE= metal-finish || exit 1;) \
 	$(MAKE) --no-print-directory handoff-abstract; status=$$?; \
 	signoff run $(SIGNOFF_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory final-equiv || status=1; \
