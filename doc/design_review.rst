@@ -286,9 +286,14 @@ The plan was reviewed before any design work against the requirements alone, by 
      - The plan's claim that scan wire stays about as it was had no check behind it.
      - Low
      - The plan gives the measured sum of hop lengths, which grew.
-     - ``scripts/scan_paths.py --def`` on the final 2.1 and 2.2 layouts: 34.8 mm and 40.9 mm.
+     - ``scripts/scan_paths.py --def`` on the final 2.1 and 2.2 layouts: 34.8 mm and 41.3 mm.
    * - R56
      - The check that release 2.0's placement fails the hop bound was taken for a second placement in CI and for a test of a build script.
      - Low
      - None. It reads the placement that the grade's CI steps already build, and it shows the project's own hop check failing on a bad input, as every check that the project writes must.
      - CI step ``grade-scan-hops-old``.
+   * - R57
+     - Found by the timing model check on the first 2.2 layout, after the review: port buffers lay up to 104 um from their pins, and the model read the hold of ``drn_req_tile[3]`` at TT 5.0 ps short of flat timing, at the bound for an optimistic model.
+     - Medium
+     - Every port buffer of release 2.2 is placed next to its pin before legalization (the plan's Port buffers section).
+     - The timing model check of ``make handoff`` on the 2.2 layout, and the record's failing runs (``runs/release_2_2.rst``).

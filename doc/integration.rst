@@ -182,6 +182,55 @@ Release 2.1 is release 2.0's layout with a metal-only change: ``STATUS[1]``, inp
 
 ``tri_valid`` is taken for the flag at its pin, through a spare buffer 22 um away, because the net behind its input buffer runs on M7, whose mask stays. ``tri_ready`` is read from its register's inverted output, which gains a NAND2 input and 6 um of wire. The top must time release 2.1 with these models. Release 1.1 and release 2.0 lack the bit: their ``STATUS[1]`` reads 0, as if no wait had happened, so software must learn which part it runs on from the top, not from the registers.
 
+Release 2.2 is release 2.1's function laid out again from synthesis, with the flops of each clock gate together on the scan chains. Its LEF equals release 2.1's byte for byte, and outline, pins, pin order and straps are the same, so the top takes it in place of 2.1 without a floorplan change. What the top must take from 2.2's views is the timing models and the chain file. Every arc of the models comes from the new layout, and against release 2.1's the largest change of any table entry, at whatever slew and load, is (``scripts/liberty_delta.py``, in ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arcs
+     - Slow
+     - Typical
+     - Fast
+   * - Setup stream inputs, setup and hold
+     - 105.1, 90.6
+     - 77.1, 55.5
+     - 56.0, 39.7
+   * - ``clk`` to ``tri_ready``
+     - 67.0
+     - 43.5
+     - other table sizes
+   * - Drain inputs, setup and hold
+     - 78.6, 74.2
+     - 53.2, 49.4
+     - 38.6, 37.2
+   * - ``clk`` to the drain outputs
+     - 123.7
+     - 65.5
+     - 71.1
+   * - Register port inputs, setup and hold
+     - 113.8, 109.6
+     - 76.8, 73.0
+     - 55.3, 54.1
+   * - ``reg_clk`` to the register port outputs
+     - 144.3
+     - 98.4
+     - 67.5
+   * - ``rst_n``, setup and hold
+     - 81.8, 75.8
+     - 53.8, 50.7
+     - 39.1, 38.3
+   * - Scan inputs, setup and hold, and scan outputs
+     - 76.9, 72.7, 136.4
+     - 53.1, 49.3, 73.9
+     - 38.5, 38.0, 71.7
+   * - Clock tree path of ``clk``
+     - 32.0
+     - 24.9
+     - 20.9
+
+Release 2.2 places every port buffer next to its pin, so the pins' loads fell: no pin loads more than 5.9 fF (``reg_clk``), against 151 pins over 5 fF and up to 18 fF in 2.1. In the slow model ``tri_valid``'s pin capacitance is 2.8 fF against 5.3 fF in 2.1, and ``tri_ready``'s 2.3 fF against 11.3 fF. The tables of ``clk`` to ``tri_ready`` at FF have other sizes in the two models and were not compared entry by entry. Sign-off's port budgets and the hand-off check of the models against flat timing passed on the 2.2 layout, so the top must time release 2.2 with its own models, as for any new layout. The chain lengths and their inversion are release 2.1's, and the order within each chain is new (Resets and scan, below).
+
 The grade carries 76 groups of spare cells for metal-only ECOs (``spare_*``: a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter and a BUFx4 on a tie-low net), which release 1.1 does not. They are not on any scan chain, their clock pins are tied, and they draw only leakage.
 
 Clocks and timing

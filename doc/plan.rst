@@ -610,7 +610,7 @@ Release 2.2: scan chains by clock gate
 
 Release 2.2 lays the 1.2 GHz grade out again from synthesis, with release 2.1's function, pins and outline, to take back the hold buffers that the scan chains cost. It is a drop-in for 2.1. On release 2.1's final netlist 8,663 of the 9,662 hold buffers lie between a flop's output and a scan input, 8,602 of them on hops between flops under different clock gates. The chains were stitched in strips by place, so 11,552 of the 16,239 hops cross from one gate's subtree to another's, and those subtrees' latencies differ by more than a short scan path takes at FF. Of the 4,687 hops within one gate, 22 carry a hold buffer. The counts are those of ``scripts/scan_paths.py`` on the netlist and chain file of the 2.1 build.
 
-The sources are release 2.1's: the 1.0 sources with ``eco/register_port.patch`` and ``eco/status_wait.patch``, synthesized together, so the input-wait flag is an ordinary synthesized register. The bench, constraints, floorplan, pins, supply grid, spare cells and repair settings are the grade's, and the layout's settings differ from the grade's only in the chain order (``flow/config_1200_recovery.mk``). The netlist differs from release 2.1's as any new layout's does, and the flag is the synthesized ``u_core_regs.input_wait`` and no longer a spare flop.
+The sources are release 2.1's: the 1.0 sources with ``eco/register_port.patch`` and ``eco/status_wait.patch``, synthesized together, so the input-wait flag is an ordinary synthesized register. The bench, constraints, floorplan, pins, supply grid, spare cells and repair settings are the grade's, and the layout's settings differ from the grade's only in the chain order and in placing the port buffers at their pins (``flow/config_1200_recovery.mk``). The netlist differs from release 2.1's as any new layout's does, and the flag is the synthesized ``u_core_regs.input_wait`` and no longer a spare flop.
 
 Chain order
 ~~~~~~~~~~~
@@ -619,6 +619,11 @@ Chain order
 * The string of ``clk`` flops is then cut into chains 0 to 15 of 1,011 flops, with chains 9 and 15 one flop longer, so that every chain has exactly release 2.1's length and inverts its data as often. No chain is longer than 2.1's longest (1,012). The ``reg_clk`` groups are strung on one strip in the same way and make chain 16, of 78 flops.
 * The chains are stitched at placement because repair after placement and the tree must see the scan nets, and the placement checks and the proof in CI read the chain file. The clock leaves exist only after the tree, so a hook after the tree and before its timing repair (``flow/scan_leaf_order.tcl``) orders each run of one gate's flops again: leaf by leaf, nearest leaf first from the flop before the run, and within a leaf nearest first. The runs keep their order and their flops, so the hops across gates do not change. Each chain keeps its scan-in net and its last flop, because repair may have routed the last flop's output to ``scan_out`` through inverters that it shares with functional logic. Scan inputs that move leave repair buffers without a load, and those are removed. The chain file of that step is the layout's, and release 2.2's views carry it.
 * A chain never ends on a synchronizer's first stage. Where a cut leaves one at the end, the chain's last flop that is no first stage moves to its end. The step after the tree keeps every chain's last flop. ``make scan-hops`` and ``make scan-holds`` fail on a chain that ends on a first stage.
+
+Port buffers
+~~~~~~~~~~~~
+
+Global placement pulls a port buffer towards the logic behind it. On release 2.1, 98 of the 579 port buffers lay more than 50 um from their pins, and on the first 2.2 layout 35 did, up to 104 um. There the input buffer of ``drn_req_tile[3]`` sat 82 um from its pin, and the timing model read the pin's hold at TT 5.0 ps short of flat timing, at the model check's bound for an optimistic model. Release 2.2 therefore places every port buffer next to its pin before legalization (``flow/port_places.tcl``), so that the wire behind the pin is short and the model reads the pin as flat timing does. The logic behind an input then sits at the end of the buffer's net instead of the pin's.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -629,7 +634,7 @@ Expected figures
 * No hop joins the ``clk`` and ``reg_clk`` domains. Chains 0 to 15 hold ``clk`` flops and chain 16 ``reg_clk`` flops, as before.
 * Mode ``shift`` runs both clocks at 5.0 ns with ``scan_en`` held at 1, and mode ``func`` holds it at 0, so the hops are timed only in ``shift``. A hop's setup there has the period less a flop's delay, a short wire and a skew of tens of picoseconds, over 4 ns to spare. Hold at FF is what the order changes, and sign-off's hold in ``shift`` at FF judges every hop.
 * Of the 8,663 hold buffers on scan paths about 8,300 should go. At 0.06 to 0.09 um2 each (``BUFx2`` to ``BUFx4``, most of them the smaller) that is 500 to 700 um2 and about 8,300 placed cells off release 2.1's 13,161 um2 and 85,108 cells. The cell target of 79,000 then holds with room, and the area target of 12,600 um2 only if the tree and setup repair come out no larger than in 2.1, which a new layout does not promise. The run record gives the measured figures.
-* Scan wire changes in two ways. Hops within a gate are short, but a group is placed by its centre, and the nearest-first walk through a spread group ends with long hops. We expected the two to balance. On the released 2.2 layout the sum of hop lengths (flop to flop, Manhattan) is 40.9 mm against 34.8 mm in 2.1, so scan wire grows by about 6 mm, 1.4% of the block's 431 mm of signal wire. The order by leaf after the tree took it from 46.1 mm at placement to 40.9 mm.
+* Scan wire changes in two ways. Hops within a gate are short, but a group is placed by its centre, and the nearest-first walk through a spread group ends with long hops. We expected the two to balance. On the released 2.2 layout the sum of hop lengths (flop to flop, Manhattan) is 41.3 mm against 34.8 mm in 2.1, so scan wire grows by about 6.5 mm, under 2% of the block's signal wire. The order by leaf after the tree shortened it by about 5 mm against the order at placement.
 * The hold buffers took 0.59 of 27.02 mW of standard-cell power at full load in 2.1. They switch with every functional change of the flop that drives them, so most of that power should go. That lowers the full load more than idle, so the idle ratio rises a little. It is checked against its 15% limit by the own checks of release 2.2.
 
 Spare cells
