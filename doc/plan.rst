@@ -640,4 +640,4 @@ Expected figures
 Spare cells
 ~~~~~~~~~~~
 
-The spare cells are release 2.0's: 76 groups (46 on the grid and 30 near the register port, merge, writer and drain lanes), each a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter, a BUFx4 and a tie-low cell, placed by query after global placement. The 2.1 ECO took 16 spares from 7 groups (14 gates, the flop and the buffer) and found every kind that it needed within 9 um of the register port, so the mix did not limit it. The next change is not known, and in a new layout every group is free again, so we keep the count and the mix. The spare flops stay off the chains and unclocked. A later change that uses one clocks it from the gate or free leaf that its logic needs and puts it on the chain of the nearest flop under that same clock, next to that gate's run, so that it adds no hop across gates. That chain then grows by one flop and inverts once more, and the change's chain file, the interface note's length table and the scan checks on its netlist follow it, as in release 2.1.
+The spare cells are release 2.0's: 76 groups (46 on the grid and 30 near the register port, merge, writer and drain lanes), each a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter, a BUFx4 and a tie-low cell, placed by query after global placement. The 2.1 ECO took 16 spares from 7 groups (14 gates, the flop and the buffer), five of them at the register port, and found every kind that it needed, so the mix did not limit it. The next change is not known, and in a new layout every group is free again, so we keep the count and the mix. The spare flops stay off the chains and unclocked. A later change that uses one clocks it from the gate or free leaf that its logic needs and puts it on the chain of the nearest flop under that same clock, next to that gate's run, so that it adds no hop across gates. That chain then grows by one flop and inverts once more, and the change's chain file, the interface note's length table and the scan checks on its netlist follow it, as in release 2.1.
