@@ -436,3 +436,83 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 85,108
      - 13,161
+   * - Release 2.2, chains by clock gate cut at chains 7 and 15, whole sign-off with ``--release`` before any record (release_2_2.rst)
+     - before a194b81
+     - SIGNOFF FAIL on the record alone (no row yet), 30 checks passed; chain lengths differed from 2.1's
+     - +22.1
+     - 0
+     - +11.7
+     - 0 edges short of tracks
+     - 0
+     - 77,192
+     - 12,526
+   * - Release 2.2, chains cut at 9 and 15, whole sign-off with ``--record`` (release_2_2.rst)
+     - fc5a78a, views 1010729
+     - SIGNOFF PASS (30 checks); proof and own checks passed; timing model check failed on ``drn_req_tile[3]`` (hold 5.0 ps optimistic at TT)
+     - +21.0
+     - 0
+     - +10.7
+     - 0 edges short of tracks
+     - 0
+     - 77,339
+     - 12,529
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, four lanes, while the release run shared the machine
+     - 75534ad
+     - ci: 17 of 17 steps passed, 12.6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 2.2, port buffers at their pins, whole sign-off with ``--record`` (release_2_2.rst)
+     - 7b9f5ed, views a9d5d7e
+     - SIGNOFF PASS (30 checks); proof, own checks and hand-off check passed
+     - +23.6
+     - 0
+     - +10.4
+     - 0 edges short of tracks
+     - 0
+     - 76,844
+     - 12,523
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, four lanes, while two sign-off runs shared the machine
+     - a9d5d7e
+     - ci: 17 of 17 steps passed, 22.2 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make GRADE=1200 RELEASE=2.2 grade-signoff`` from a clean checkout beside the locked files, empty home folder (release_2_2.rst)
+     - 7ea5ddf
+     - releases 2.1 and 2.2 built from synthesis; release 2.2 SIGNOFF PASS (31 checks) with ``--release``; proof, own checks and hand-off check passed; 53 minutes
+     - +23.6
+     - 0
+     - +10.4
+     - 0 edges short of tracks
+     - 0
+     - 76,844
+     - 12,523
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, four lanes, while the release run shared the machine
+     - 67c9767
+     - ci: 17 of 17 steps passed, 13.2 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make signoff`` from a clean checkout beside the locked files, empty home folder, before the port buffer fix (release_2_2.rst)
+     - 75534ad
+     - releases 1.0 (29 checks), 1.1 ECO (31), 2.0 (31) and 2.1 (31) SIGNOFF PASS with ``--release``, records equal, proofs, own and hand-off checks passed; stopped by hand in the superseded first 2.2 layout after 196 minutes
+     - +28.7 (1.0, 1.1), +12.5 (2.0, 2.1)
+     - 0
+     - +8.9, +9.2
+     -
+     - 0
+     - 85,108 (2.1)
+     - 13,161 (2.1)
