@@ -516,3 +516,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 85,108 (2.1)
      - 13,161 (2.1)
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, four lanes, alone on the machine
+     - 88fe20d
+     - ci: 17 of 17 steps passed, 8.3 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -255,6 +255,11 @@ The lines after the 1.1 ECO's verdict are its proof and checks, and those after 
 
 A whole ``make signoff`` from a fresh clone of the final commit was not run. It takes over three hours on this machine, and the port buffer fix came after the run above had started.
 
+CI
+--
+
+``make ci`` from a fresh clone beside the locked files, with an empty home folder, passed all 17 steps in four lanes: in 8.3 minutes alone on the machine at commit 88fe20d, in 12.6 minutes at 75534ad and 13.2 minutes at 67c9767 with the release run sharing the machine, and in 22.2 minutes at a9d5d7e with two sign-off runs sharing it.
+
 Not checked
 -----------
 
@@ -263,4 +268,3 @@ Not checked
 * Power and IR drop rest on one workload run and on the SRAMs' stated power, and are estimates.
 * A whole ``make signoff`` of the final commit from a fresh clone, which the release asks for, was not run. Releases 1.0 to 2.1 were signed off from 75534ad and release 2.2 from 7ea5ddf, as above.
 * Why the 2.2 layout has more buffers above the clock gates (97 against 71) and more hold buffers on functional paths (1,670 against 999) than 2.1 was not traced.
-* CI passed 17 of 17 steps in 12.6 minutes at 75534ad and in 13.2 minutes at 67c9767 with the release run sharing the machine, and in 22.2 minutes at a9d5d7e with two sign-off runs sharing it. It was not timed alone on the machine.
