@@ -100,7 +100,8 @@ port_budget $core_clock $budget(setup) [get_ports {tri_valid tri_data[*]}] [get_
 
 # DRAIN PORT
 # drn_rsp_ready of each lane goes to the lane's output-register gate and buffer pointers, not into a flop,
-# and keeps the port's budget, which leaves it 416 ps inside the block.
+# and keeps the port's budget. Inside the block it has the core period less the budget and the setup
+# uncertainty: 416 ps at 888 ps, and 361 ps at the 1.2 GHz grade's 833 ps.
 port_budget $core_clock $budget(drain) \
     [get_ports {drn_req_valid[*] drn_req_tile[*] drn_rsp_ready[*]}] \
     [get_ports {drn_req_ready[*] drn_rsp_valid[*] drn_rsp_tile[*] drn_rsp_entry[*] drn_rsp_last[*] drn_rsp_empty[*]}]

@@ -75,7 +75,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Timing is repaired in the hook, once the constraints have seen the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10 # ps, as in the constraints
+export HOLD_SLACK_MARGIN = 10 # ps, the flow's own margin, above the constraints' hold uncertainty
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
