@@ -430,7 +430,7 @@ Resets and scan
 
 Both resets are active low and synchronous to their own clock. At power-up and after every scan shift, both go low together, ``rst_n`` stays low until ``reg_rst_n`` has been low for two ``reg_clk`` cycles, and ``reg_rst_n`` stays low until ``rst_n`` has been low for four ``clk`` cycles and then for three more ``reg_clk`` cycles. With ``clk`` at 888 ps that is four ``reg_clk`` cycles of ``reg_rst_n``, and with ``clk`` slowed to 100 ns it is about 412 ns. A shift or power-up leaves the handshake flops of both sides with any value. If the core left reset first, it could carry out a register write that the shift left in the port and overwrite ``ORIGIN``. If the port left reset before the core's synchronizers held real values, it could answer the first access with data that the core never read. Release 1.1 made this order stricter than release 1.0's, which held only the first rule. At other times either reset can be applied alone.
 
-After a core reset, ``tri_ready`` and both lanes' ``drn_req_ready`` rise after the second ``clk`` edge that samples ``rst_n`` high, so the first triangle or tile name can be taken at the third. A tile named right after a core reset is answered with one empty beat. After a register reset, ``reg_req`` may rise in the first ``reg_clk`` cycle after ``reg_rst_n`` is high again. The port first sends a cancel through the core clock and back, and then carries the access out, at any ratio of the two clock periods. The interface note gives the cycle-level rules and the bounds.
+After a core reset, ``tri_ready`` and both lanes' ``drn_req_ready`` rise after the second ``clk`` edge that samples ``rst_n`` high, so the first triangle or tile name can be taken at the third. A tile named right after a core reset is answered with one empty beat. After a register reset, the host may start an access as the interface note's Reset section allows. The port first sends a cancel through the core clock and back, and then carries the access out, at any ratio of the two clock periods. The interface note gives the cycle-level rules and the bounds.
 
 The macro has seventeen scan chains, each from ``scan_in[k]`` to ``scan_out[k]``. Both clocks shift at 5.0 ns with ``scan_en`` high, which also opens every clock gate. The flops have only an inverted output, so every chain inverts its data once per flop, and a chain of odd length delivers its data inverted. Each release's flow writes its chain file (``scan_chains.tsv``) with the layout, and the lengths differ:
 

@@ -224,7 +224,7 @@ The fine rasterizer names a tile on the lane's request channel. The lane answers
 
 A name of a tile that belongs to the other lane claims nothing and is answered with one empty beat.
 
-``drn_rsp_tile`` carries the name on every beat. While ``drn_rsp_valid`` is low, ``drn_rsp_tile``, ``drn_rsp_entry``, ``drn_rsp_last`` and ``drn_rsp_empty`` are zero. The block accepts a name while it answers earlier ones, so a response can follow the previous one without a gap. With ``drn_rsp_ready`` held high and names of tiles with entries offered ahead, a lane returns one entry a cycle.
+``drn_rsp_tile`` carries the name on every beat. While ``drn_rsp_valid`` is low, ``drn_rsp_tile``, ``drn_rsp_entry``, ``drn_rsp_last`` and ``drn_rsp_empty`` are zero. The block accepts a name while it answers earlier ones, so a response can follow the previous one without a gap. With ``drn_rsp_ready`` held high, the first beat of a name accepted at edge a comes at the latest after edge a + 4 or after the edge that takes the previous response's last beat, whichever is later, so a lane gives one beat a cycle, empty beats included, while names are offered ahead.
 
 A name claims the entries that its tile's queue holds at the edge that accepts it. Every entry is returned exactly once, by the first response whose name was accepted after the entry reached the queue. An entry that is still in the block's pipeline or write buffers when a name is accepted is returned by a later name. Which response returns a given entry is therefore free, and only the order of each tile's entries across all its responses is defined. When the ``STATUS`` register reads idle, every entry of every accepted triangle is in its queue, so a name then returns all the entries that earlier names did not.
 
@@ -239,7 +239,7 @@ Register port
 
 A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles at the specified clocks, because it crosses to the core clock and back.
 
-The port carries each access to the core as a request, which the core acknowledges once it has carried the access out. The port drops the request when the acknowledge arrives and raises ``reg_ack`` at the same edge. It holds ``reg_ack`` until it samples ``reg_req`` low, and raises it only for an access that it started itself. The core drops its acknowledge once it has seen the request low, and the port starts the next access only after that acknowledge has fallen, so the core has always seen one access end before the next begins. From the edge that samples ``reg_req`` high, ``reg_ack`` rises within four ``clk`` and five ``reg_clk`` periods. After ``reg_ack`` rises, the port starts no access until the core's acknowledge has fallen, at most four ``clk`` and four ``reg_clk`` periods later. Every rule in this section and under Reset holds for any ``clk`` period of 833 ps or more against any ``reg_clk`` period of 4 ns or more.
+The port carries each access to the core as a request, which the core acknowledges once it has carried the access out. The port drops the request when the acknowledge arrives and raises ``reg_ack`` at the same edge. ``reg_ack`` is low after the second ``reg_clk`` edge that samples ``reg_req`` low. The port raises ``reg_ack`` only for an access that it started itself. The core drops its acknowledge once it has seen the request low, and the port starts the next access only after that acknowledge has fallen, so the core has always seen one access end before the next begins. ``reg_ack`` rises within four ``clk`` and five ``reg_clk`` periods of the edge that samples ``reg_req`` high, or of the point at which the port may start the access if that is later (below, and under Reset). After ``reg_ack`` rises, the port starts no access until the core's acknowledge has fallen, at most four ``clk`` and four ``reg_clk`` periods later. Every rule in this section and under Reset holds for any ``clk`` period of 833 ps or more against any ``reg_clk`` period of 4 ns or more.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -283,9 +283,9 @@ A core reset (``rst_n`` low) clears the triangle store, the walker, the pipeline
 
 The core's read snapshot, its acknowledge and the synchronizers of both sides are outside the core reset. Let edges m and n be as above. A register access that meets a core reset is carried out, and ``reg_ack`` rises only once the core has answered it. An access whose request reaches the core while the core is in reset waits until edge n + 2 and is then carried out against the reset state. A read returns a value that the register held at some edge during the access, which may be the value from before the reset or its reset value. A write whose ``reg_ack`` rises before edge m is finished, and the reset clears what it wrote. A write whose ``reg_ack`` rises after edge n + 2 takes effect after the reset, also when the core had already carried it out before the reset. For a write whose ``reg_ack`` rises between the two, either outcome can happen.
 
-A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` in the first ``reg_clk`` cycle after the reset ends. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and it never returns the abandoned access's data. Whether an abandoned ``STATUS`` read has cleared input_wait is given below. A register reset that meets a core reset acts in the same way.
+A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` together with ``reg_rst_n``, so that the first edge that samples ``reg_rst_n`` high also samples ``reg_req`` high. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and it never returns the abandoned access's data. Whether an abandoned ``STATUS`` read has cleared input_wait is given below. A register reset that meets a core reset acts in the same way.
 
-A core reset clears input_wait. Waits at edges up to n + 1 are reported only by a ``STATUS`` read whose read edge is at or before edge m + 1, and are lost otherwise. Waits from edge n + 2 on are reported as usual. No read edge falls on edges m + 2 to n + 1, since an access that reaches the core during the reset is carried out at edge n + 2 or later. Note that ``tri_ready`` is still low at edge n + 2, so a ``tri_valid`` held high through a core reset is reported as a wait at edge n + 2 by the next read. A register reset alone leaves input_wait as it is. A ``STATUS`` read abandoned by a register reset may or may not have passed its read edge. If it has, it has cleared the bit, and the waits that it would have reported are lost. After a scan shift and both resets in the order given above, input_wait is 0 after edge n + 1 and reports waits from edge n + 2 on.
+A core reset clears input_wait. Waits at edges up to n + 1 are reported only by a ``STATUS`` read whose read edge is at or before edge m + 1, and are lost otherwise. Waits from edge n + 2 on are reported as usual. No read edge falls on edges m + 2 to n + 1, since an access that reaches the core during the reset is carried out at edge n + 2 or later. Note that ``tri_ready`` is still low at edge n + 2, so a ``tri_valid`` held high through a core reset is reported as a wait at edge n + 2 by the next read. A register reset alone leaves input_wait as it is. A ``STATUS`` read abandoned by a register reset may or may not have passed its read edge. If it passes its read edge, it does so before the next access is carried out. If it has, it has cleared the bit, and the waits that it would have reported are lost. After a scan shift and both resets in the order given above, input_wait is 0 after edge n + 1 and reports waits from edge n + 2 on.
 
 Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cycles and then for a low acknowledge, which is enough only while the ``clk`` period is at most about 6 ns. With a slower ``clk`` the core could still acknowledge an access abandoned in its first cycle after that wait, and the next read returned the abandoned access's data. Release 1.0 also cleared the core's acknowledge at a core reset, which let the port start its next access before the core had seen the last one end. Release 1.1 added the cancel, lets the acknowledge fall only after the request, and holds the port's operation until the acknowledge has fallen.
 

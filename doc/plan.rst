@@ -168,7 +168,7 @@ When the stall is high, every window-pipeline stage holds, from the stepper's wa
 Clocks and crossings
 --------------------
 
-``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer. ``reg_ack`` is a flop of the port. It rises when the synchronized acknowledge arrives for the port's own request, at the edge that drops the request, and falls once ``reg_req`` is sampled low. The operation registers have no reset. They follow the pins only while the port is idle, which needs the request, ``reg_ack``, the cancel below and the synchronized acknowledge all low, and they hold from the edge that starts an access until that acknowledge has fallen.
+``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer. ``reg_ack`` is a flop of the port. It rises when the synchronized acknowledge arrives for the port's own request, at the edge that drops the request. It falls once the request flop has taken ``reg_req`` low, at the edge that the interface note's Register port section gives. The operation registers have no reset. They follow the pins only while the port is idle, which needs the request, ``reg_ack``, the cancel below and the synchronized acknowledge all low, and they hold from the edge that starts an access until that acknowledge has fallen.
 
 The core's acknowledge falls only when the core sees the request low, and a core reset does not clear it, so a low acknowledge always means that the core has seen the last request end. The acknowledge and the flag that marks a write as applied run on the free clock beside the synchronizers, so that they settle from any start state once the request is seen low. A core reset clears the flag, so a write whose request the core still sees when its reset ends is applied again after it.
 
@@ -267,7 +267,7 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * The workload's drain stand-in names only tiles whose entries it knows of, from the triangles it sent, which a fine rasterizer can't do.
 * The evaluator's accept test uses only the sign of its sum, so a mutant that inverts another bit of that sum changes no output. The sign-off command's own proof of such a mutant (bit 32 of the edge 0 sum in the evaluator at column 5, row 0) does not finish, and it counts as a survivor. ``make mutant-equiv`` synthesizes the RTL with that bit inverted and proves the netlist equal to that RTL and to the design's RTL, as ``make equiv`` does for the placed netlist, so the mutant is equivalent. With the sign bit inverted instead, the second proof fails.
 * The register port's cancel after a register reset (``crw_regs``, ``core_cancel``) matters most for a core clock slower than specified, which the GPU uses in its power states. The ``resets`` run abandons reads and writes in every phase of the handshake at core clock periods from 0.888 ns to 100 ns, each followed by an access in the first cycle after the reset. At 5.0 to 6.4 ns it also meets writes with a core reset at every core edge around ``reg_ack`` and reads at once after them, where a core that cleared its acknowledge at a reset would answer the write twice and the port would take the second answer for the read.
-* The rate of empty beats is not specified, so a drain that answers empty tiles slowly would pass.
+* The testbench does not check the rate of empty beats.
 * Release 2.1's bench judges ``STATUS[1]`` at every ``STATUS`` read from the ports alone. A read's edge lies anywhere in a window of about 18 core edges between the ``reg_clk`` edge that samples ``reg_req`` and the one that raises ``reg_ack``, so the bench checks that some choice of read edges explains every returned bit, and pins the exact edge only where a read waits out a core reset and takes its value at edge n + 2. An abandoned ``STATUS`` read may have cleared the bit anywhere up to the next answered access in its judgement. The input_wait scenes run inside the ``resets`` run, since the sign-off command takes at most twelve runs.
 
 RTL freeze
