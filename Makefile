@@ -417,7 +417,7 @@ metal-synth: metal-source
 # cell, or changed a wire on the held layers.
 metal-eco: finish
 	@$(STAGE) metal-eco --input $(RESULTS)/6_final.odb --input $(RESULTS)/6_final.sdc --input $(SCAN_CHAIN_FILE) \
-		--input flow/spare_eco.tcl $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' \
+		--input flow/spare_eco.tcl --input flow/spare_common.tcl $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' \
 		--output $(METAL_RESULTS)/6_1_fill.odb --output $(METAL_RESULTS)/6_1_fill.sdc --output $(METAL_EDITS) --output $(METAL_NETS) \
 		--output $(METAL_CHAINS) \
 		--command 'mkdir -p $(METAL_RESULTS) && rm -f $(METAL_RESULTS)/6_1_fill.odb \
