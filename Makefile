@@ -43,11 +43,13 @@ endif
 
 # RELEASE=2.2 with GRADE=1200 lays the grade out again from release 2.1's sources,
 # with the scan chains kept together by clock gate, in a folder of its own.
+# RELEASE=2.3 builds that layout too, and its metal-* targets make release 2.3
+# from it by a metal-only ECO.
 RELEASE ?=
 ifeq ($(RELEASE),)
 RELEASE_PATCHES =
 FINAL_CHAINS = $(SCAN_CHAIN_FILE)
-else ifeq ($(GRADE)-$(RELEASE),1200-2.2)
+else ifneq ($(filter 1200-2.2 1200-2.3,$(GRADE)-$(RELEASE)),)
 BUILD_DIR := $(abspath $(BUILD))/grade_1200_recovery
 FLOW_CONFIG = flow/config_1200_recovery.mk
 FLOW_CONFIG_BASE = flow/config_1200.mk
@@ -58,7 +60,7 @@ CTS_SCAN_TCL = scan_common.tcl scan_leaf_order.tcl cts_scan_repair.tcl
 export SCAN_CHAIN_CTS_FILE = $(BUILD_DIR)/scan_chains_cts.tsv
 FINAL_CHAINS = $(SCAN_CHAIN_CTS_FILE)
 else
-$(error RELEASE is 2.2 with GRADE=1200, or unset)
+$(error RELEASE is 2.2 or 2.3 with GRADE=1200, or unset)
 endif
 SDC = $(SDC_STEM).sdc
 # $(call copy_sdc,FILE): the flow's constraints as FILE. A grade's file sources the common one
@@ -274,8 +276,10 @@ eco-mutant-equiv: eco-source
 GRADE_CI_STEPS = grade-function grade-ci-place grade-equiv grade-early grade-scan-hops-old
 METAL_CI_STEPS = grade-metal-function grade-metal-bench-old grade-metal-mutant-equiv
 RECOVERY_CI_STEPS = recovery-ci-place recovery-scan-hops recovery-equiv recovery-early
+# Release 2.3's sources: their function checks, and its bench must fail on release 2.2's RTL.
+RESET_CI_STEPS = reset-metal-function reset-metal-bench-old
 
-.PHONY: eco-mutant-equiv grade-signoff final-equiv scan-hops-old $(GRADE_CI_STEPS) $(METAL_CI_STEPS) $(RECOVERY_CI_STEPS)
+.PHONY: eco-mutant-equiv grade-signoff final-equiv scan-hops-old $(GRADE_CI_STEPS) $(METAL_CI_STEPS) $(RECOVERY_CI_STEPS) $(RESET_CI_STEPS)
 
 $(GRADE_CI_STEPS) $(METAL_CI_STEPS):
 	@$(MAKE) --no-print-directory GRADE=1200 FUNCTION_CHECKS=lock,design,bench $(patsubst grade-%,%,$@)
@@ -283,19 +287,23 @@ $(GRADE_CI_STEPS) $(METAL_CI_STEPS):
 $(RECOVERY_CI_STEPS):
 	@$(MAKE) --no-print-directory GRADE=1200 RELEASE=2.2 $(patsubst recovery-%,%,$@)
 
+$(RESET_CI_STEPS):
+	@$(MAKE) --no-print-directory GRADE=1200 RELEASE=2.3 FUNCTION_CHECKS=lock,design,bench $(patsubst reset-%,%,$@)
+
 scan-hops-old: place
 	@if $(MAKE) --no-print-directory scan-hops > $(BUILD_DIR)/scan_hops_old.log 2>&1; then \
 		cat $(BUILD_DIR)/scan_hops_old.log; echo "scan-hops-old: this placement passed release 2.2's bound on scan hops"; exit 1; fi
 	@grep -q "^scan paths: FAIL: hops across" $(BUILD_DIR)/scan_hops_old.log || { tail -5 $(BUILD_DIR)/scan_hops_old.log; exit 1; }
 	@echo "scan-hops-old: release 2.0's placement fails release 2.2's bound as it must: $$(grep '^scan paths' $(BUILD_DIR)/scan_hops_old.log)"
 
-# CI runs four lanes side by side, each in build folders of its own: release 1.0 and the
-# 1.1 ECO, the grade, the 2.1 ECO's sources, and release 2.2.
-CI_LANES = base grade metal recovery
+# CI runs five lanes side by side, each in build folders of its own: release 1.0 and the
+# 1.1 ECO, the grade, the 2.1 ECO's sources, release 2.2, and the 2.3 ECO's sources.
+CI_LANES = base grade metal recovery reset
 CI_STEPS_base = model function eco-function mutant-equiv eco-mutant-equiv
 CI_STEPS_grade = $(GRADE_CI_STEPS)
 CI_STEPS_metal = $(METAL_CI_STEPS)
 CI_STEPS_recovery = $(RECOVERY_CI_STEPS)
+CI_STEPS_reset = $(RESET_CI_STEPS)
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 # FUNCTIONAL ECO OF RELEASE 1.1
@@ -379,21 +387,35 @@ eco-picture: eco-finish
 eco-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/eco_function
 
-# METAL-ONLY ECO OF THE 1.2 GHZ GRADE
+# METAL-ONLY ECOS OF THE 1.2 GHZ GRADE
 # Release 2.1 adds the input-wait flag of STATUS to the routed 2.0 layout of the
-# grade from its spare cells, with GRADE=1200. The base layers and the wiring of
-# M6 and above stay as released. The patches go on a copy of the sources, whose
-# synthesis is the reference that the ECO'd netlist is proved against.
+# grade from its spare cells, with GRADE=1200. Release 2.3 mends the register
+# port's start and operation load on the routed 2.2 layout, with GRADE=1200
+# RELEASE=2.3. The base layers and the wiring of M6 and above stay as released.
+# The patches go on a copy of the sources, whose synthesis is the reference that
+# the ECO'd netlist is proved against.
 METAL_DIR = $(BUILD_DIR)/metal
 METAL_RESULTS = $(WORK_HOME)/results/asap7/uakari_crw/metal
 METAL_LOGS = $(WORK_HOME)/logs/asap7/uakari_crw/metal
+ifeq ($(RELEASE),2.3)
+METAL_PATCHES = eco/register_port.patch eco/status_wait.patch eco/register_reset.patch eco/register_reset_bench.patch
+METAL_SCRIPT = flow/spare_eco_reset.tcl
+METAL_SIGNOFF_CONFIG = signoff/uakari_crw_1200_reset.toml
+METAL_EQUIV_OPTIONS =
+METAL_OLD_TESTS = resets order
+else
 METAL_PATCHES = eco/register_port.patch eco/status_wait.patch
+METAL_SCRIPT = flow/spare_eco.tcl
+METAL_SIGNOFF_CONFIG = signoff/uakari_crw_1200_eco.toml
+# The spare flop that holds the flag is named after its register for the proof alone.
+METAL_EQUIV_OPTIONS = --register $$(awk -F "\t" "\$$1 == \"input_wait\" { print \$$2 }" $(METAL_EDITS))=u_core_regs.input_wait
+METAL_OLD_TESTS = resets
+endif
 METAL_NETLIST = $(METAL_DIR)/synth/uakari_crw.v
 METAL_EDITS = $(METAL_RESULTS)/spare_eco_edits.tsv
 METAL_NETS = $(METAL_RESULTS)/spare_eco_edits_nets.tsv
 METAL_CHAINS = $(METAL_RESULTS)/scan_chains.tsv
 METAL_FINAL = $(foreach kind,def v gds spef,$(METAL_DIR)/uakari_crw.final.$(kind))
-METAL_SIGNOFF_CONFIG = signoff/uakari_crw_1200_eco.toml
 METAL_SIGNOFF_FLAGS ?= --release
 
 .PHONY: metal-source metal-synth metal-eco metal-finish metal-equiv metal-function metal-mutant-equiv metal-bench-old metal-picture metal-signoff
@@ -412,19 +434,19 @@ metal-synth: metal-source
 		--command 'mkdir -p $(METAL_DIR)/synth && $(SYNTH_SETTINGS) $(SYNTH) $(METAL_DIR)/synth $(METAL_DIR)/files.f 2> $(METAL_DIR)/synth/synth.log \
 			|| { tail -20 $(METAL_DIR)/synth/synth.log; exit 1; }; $(SLVT_SHARE) $(METAL_NETLIST)'
 
-# The routed, signed-off 2.0 layout takes the new logic as the flow variant metal.
+# The routed, signed-off layout takes the new logic as the flow variant metal.
 # The stage writes no database if the routing left markers, moved or changed a
 # cell, or changed a wire on the held layers.
 metal-eco: finish
-	@$(STAGE) metal-eco --input $(RESULTS)/6_final.odb --input $(RESULTS)/6_final.sdc --input $(SCAN_CHAIN_FILE) \
-		--input flow/spare_eco.tcl --input flow/spare_common.tcl $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' \
+	@$(STAGE) metal-eco --input $(RESULTS)/6_final.odb --input $(RESULTS)/6_final.sdc --input $(FINAL_CHAINS) \
+		--input $(METAL_SCRIPT) --input flow/spare_common.tcl $(FLOW_CONFIG_INPUTS) --input flow/rc.tcl $(FLOW_VALUES) --value '$(ROUTE_CORES)' \
 		--output $(METAL_RESULTS)/6_1_fill.odb --output $(METAL_RESULTS)/6_1_fill.sdc --output $(METAL_EDITS) --output $(METAL_NETS) \
 		--output $(METAL_CHAINS) \
 		--command 'mkdir -p $(METAL_RESULTS) && rm -f $(METAL_RESULTS)/6_1_fill.odb \
-			&& ECO_BASE=../base ECO_EDITS=$(METAL_EDITS) ECO_CHAINS_IN=$(SCAN_CHAIN_FILE) ECO_CHAINS_OUT=$(METAL_CHAINS) \
-			$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=metal run RUN_SCRIPT=$(abspath flow/spare_eco.tcl) \
+			&& ECO_BASE=../base ECO_EDITS=$(METAL_EDITS) ECO_CHAINS_IN=$(FINAL_CHAINS) ECO_CHAINS_OUT=$(METAL_CHAINS) \
+			$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=metal run RUN_SCRIPT=$(abspath $(METAL_SCRIPT)) \
 			RUN_LOG_NAME_STEM=6_0_spare_eco > /dev/null 2>&1; \
-			grep -h "FLW-09[01]" $(METAL_LOGS)/6_0_spare_eco.log; \
+			grep -h "FLW-09[0-2]" $(METAL_LOGS)/6_0_spare_eco.log; \
 			test -f $(METAL_RESULTS)/6_1_fill.odb || { tail -20 $(METAL_LOGS)/6_0_spare_eco.log; exit 1; }'
 
 metal-finish: metal-eco
@@ -437,15 +459,14 @@ metal-finish: metal-eco
 			cp $(METAL_CHAINS) $(METAL_DIR)/scan_chains.tsv \
 			&& $(call clock_tree,6_2_clock_tree,$(METAL_RESULTS)/6_final.odb,$(METAL_RESULTS)/6_final.sdc,$(METAL_DIR)/clock_tree_final.rpt,FLOW_VARIANT=metal CLOCK_SPEF=$(METAL_RESULTS)/6_final.spef)'
 
-# The ECO'd netlist against the patched RTL, with the hints of its synthesis. The spare
-# flop that holds the flag is named after its register for the proof alone.
+# The ECO'd netlist against the patched RTL, with the hints of its synthesis.
 metal-equiv: metal-finish metal-synth
 	@$(STAGE) metal-equiv --input $(METAL_DIR)/uakari_crw.final.v --list $(METAL_DIR)/files.f --input $(METAL_NETLIST) \
 		--input $(METAL_EDITS) --input tools/equiv.py \
 		--output $(METAL_DIR)/equiv/verdict \
 		--command 'rm -f $(METAL_DIR)/equiv/verdict && $(EQUIVALENCE) $(METAL_DIR)/uakari_crw.final.v $(METAL_DIR)/equiv \
 			--stages $(METAL_DIR)/synth/stages --files $(METAL_DIR)/files.f \
-			--register $$(awk -F "\t" "\$$1 == \"input_wait\" { print \$$2 }" $(METAL_EDITS))=u_core_regs.input_wait > $(METAL_DIR)/equiv.log 2>&1 \
+			$(METAL_EQUIV_OPTIONS) > $(METAL_DIR)/equiv.log 2>&1 \
 			&& echo pass > $(METAL_DIR)/equiv/verdict || { tail -20 $(METAL_DIR)/equiv.log; exit 1; }; tail -1 $(METAL_DIR)/equiv.log'
 
 # The ECO configuration's lock, design and bench checks on the twice-patched copy,
@@ -456,10 +477,13 @@ metal-function: metal-source
 metal-mutant-equiv: metal-source
 	@$(MAKE) --no-print-directory mutant-equiv MUTANT_FILES=$(METAL_DIR)/files.f MUTANT_DIR=$(METAL_DIR)/mutant_accept
 
-# The 2.1 bench must fail on release 2.0's RTL, which has no input_wait. The old RTL is
+# Each release's bench must fail on the RTL of the release before it: release 2.1's
+# on 2.0's, which has no input_wait, and release 2.3's on 2.2's, whose register port
+# starts an access at a register reset and whose assertions fire in a scan shift. A
+# run fails with BENCH FAIL or with a failed assertion of the RTL. The old RTL is
 # patched into a folder of its own, so that this step shares no stage with the grade's.
 METAL_OLD_DIR = $(METAL_DIR)/bench_old
-METAL_OLD_RUN = +test=resets +period_ns=0.833
+METAL_OLD_RELEASE = $(if $(filter 2.3,$(RELEASE)),2.2,2.0)
 
 metal-bench-old: metal-source
 	@rm -rf $(METAL_OLD_DIR) && mkdir -p $(METAL_OLD_DIR) \
@@ -467,11 +491,15 @@ metal-bench-old: metal-source
 			> $(METAL_OLD_DIR)/source.log 2>&1 || { tail -20 $(METAL_OLD_DIR)/source.log; exit 1; }
 	@{ echo models/cells/ICGx1_ASAP7_75t_R.sv; $(foreach macro,$(SRAM_MACROS),echo models/$(macro).sv;) \
 		cat $(METAL_OLD_DIR)/files.f; echo $(METAL_DIR)/src/tb/uakari_crw_tb.sv; } > $(METAL_OLD_DIR)/bench.f
-	@if $(SIM) -f $(METAL_OLD_DIR)/bench.f --top uakari_crw_tb $(METAL_OLD_RUN) +cases=$(METAL_DIR)/src/tests/cases \
-		> $(METAL_OLD_DIR)/run.log 2>&1; then echo "metal-bench-old: the 2.1 bench passed on release 2.0's RTL"; exit 1; fi
-	@grep -q "^BENCH FAIL" $(METAL_OLD_DIR)/run.log || { tail -5 $(METAL_OLD_DIR)/run.log; echo "metal-bench-old: no bench verdict"; exit 1; }
-	@echo "metal-bench-old: the 2.1 bench fails on release 2.0's RTL as it must, $$(grep -c 'input_wait' $(METAL_OLD_DIR)/run.log) input_wait lines:"
-	@grep -m 2 "input_wait" $(METAL_OLD_DIR)/run.log | cut -c 1-200
+	@for test in $(METAL_OLD_TESTS); do \
+		log=$(METAL_OLD_DIR)/$$test.log; \
+		if $(SIM) -f $(METAL_OLD_DIR)/bench.f --top uakari_crw_tb +test=$$test +period_ns=0.833 +cases=$(METAL_DIR)/src/tests/cases > $$log 2>&1 \
+			&& ! grep -q "^BENCH FAIL" $$log; then \
+			echo "metal-bench-old: test=$$test passed on release $(METAL_OLD_RELEASE)'s RTL"; exit 1; fi; \
+		grep -q "^BENCH FAIL\|[Aa]ssertion failed" $$log || { tail -5 $$log; echo "metal-bench-old: test=$$test failed without a bench verdict or an assertion"; exit 1; }; \
+		echo "metal-bench-old: test=$$test fails on release $(METAL_OLD_RELEASE)'s RTL as it must, $$(grep -c "ERROR\|[Ee]rror:\|[Aa]ssertion failed" $$log) error lines, the first:"; \
+		grep -m 1 "ERROR\|[Ee]rror:\|[Aa]ssertion failed" $$log | cut -c 1-200; \
+	done
 
 # Views first, since the sign-off run holds the committed ones equal to them.
 metal-signoff: metal-finish metal-synth views
@@ -532,9 +560,9 @@ final-checks: $(LAYOUT_STAGE)
 
 # A release run fails on any open item. Release 1.0 is rebuilt and signed off first, then
 # the functional ECO of release 1.1 is signed off on its layout, then the 1.2 GHz grade,
-# its metal-only ECO of release 2.1 and its new layout of release 2.2. Its hand-off views are
-# built first, since the sign-off run holds the committed ones equal to them, and
-# checked last.
+# its metal-only ECO of release 2.1, its new layout of release 2.2 and the metal-only ECO
+# of release 2.3 on that layout. Each release's hand-off views are built first, since the
+# sign-off run holds the committed ones equal to them, and checked last.
 SIGNOFF_FLAGS ?= --release
 ECO_SIGNOFF_FLAGS ?= --release
 
@@ -544,6 +572,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory GRADE=1200 grade-signoff || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 metal-signoff || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 RELEASE=2.2 grade-signoff || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 RELEASE=2.3 metal-signoff || status=1; \
 	exit $$status
 
 eco-signoff: eco-finish views
@@ -716,7 +745,7 @@ PATH_CLASSES_TCL ?= scripts/path_classes.tcl
 PATH_CLASSES_WORK = $(LAYOUT_DIR)/path_classes
 PATH_CLASSES_REPORT = $(LAYOUT_DIR)/path_classes.rpt
 # A sign-off run writes to a folder named after its configuration's name key.
-SIGNOFF_NAME ?= $(if $(filter metal,$(LAYOUT)),uakari_crw_1200-eco,$(if $(RELEASE),uakari_crw_1200-recovery,$(notdir $(basename $(SIGNOFF_CONFIG)))))
+SIGNOFF_NAME ?= $(if $(filter metal,$(LAYOUT)),$(if $(filter 2.3,$(RELEASE)),uakari_crw_1200-reset,uakari_crw_1200-eco),$(if $(RELEASE),uakari_crw_1200-recovery,$(notdir $(basename $(SIGNOFF_CONFIG)))))
 SIGNOFF_SPEF ?= $(abspath $(BUILD))/signoff/$(SIGNOFF_NAME)/parasitics
 path_classes_spef = $(if $(shell test $(SIGNOFF_SPEF)/$(1).spef -nt $(LAYOUT_DEF) && echo newer),$(SIGNOFF_SPEF)/$(1).spef,$(LAYOUT_RESULTS)/6_final.spef)
 PATH_CLASSES_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
