@@ -276,8 +276,9 @@ eco-mutant-equiv: eco-source
 GRADE_CI_STEPS = grade-function grade-ci-place grade-equiv grade-early grade-scan-hops-old
 METAL_CI_STEPS = grade-metal-function grade-metal-bench-old grade-metal-mutant-equiv
 RECOVERY_CI_STEPS = recovery-ci-place recovery-scan-hops recovery-equiv recovery-early
-# Release 2.3's sources: their function checks, and its bench must fail on release 2.2's RTL.
-RESET_CI_STEPS = reset-metal-function reset-metal-bench-old
+# Release 2.3's sources: their function checks, its bench must fail on release 2.2's RTL,
+# and the accept-sum mutant proof on them.
+RESET_CI_STEPS = reset-metal-function reset-metal-bench-old reset-metal-mutant-equiv
 
 .PHONY: eco-mutant-equiv grade-signoff final-equiv scan-hops-old $(GRADE_CI_STEPS) $(METAL_CI_STEPS) $(RECOVERY_CI_STEPS) $(RESET_CI_STEPS)
 

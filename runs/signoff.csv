@@ -89,3 +89,21 @@ uakari_crw_1200-recovery,setup_slack_ns,0.023649
 uakari_crw_1200-recovery,synth_cells,64967
 uakari_crw_1200-recovery,timed_endpoints,67574
 uakari_crw_1200-recovery,wire_length_um,427986
+uakari_crw_1200-reset,bench_cycles,6868
+uakari_crw_1200-reset,bench_entries_per_cycle,2
+uakari_crw_1200-reset,bench_window_end_ns,5320.5
+uakari_crw_1200-reset,bench_window_start_ns,1900.27
+uakari_crw_1200-reset,cell_area_um2,12523.4
+uakari_crw_1200-reset,core_area_um2,24292.5
+uakari_crw_1200-reset,die_area_um2,24984.7
+uakari_crw_1200-reset,die_aspect_ratio,1.5
+uakari_crw_1200-reset,excepted_endpoints,940
+uakari_crw_1200-reset,exceptions,6
+uakari_crw_1200-reset,hold_slack_ns,0.010417
+uakari_crw_1200-reset,max_delays_ns,0.833
+uakari_crw_1200-reset,period_ns,0.833
+uakari_crw_1200-reset,power_mw,38.629
+uakari_crw_1200-reset,setup_slack_ns,0.023649
+uakari_crw_1200-reset,synth_cells,65007
+uakari_crw_1200-reset,timed_endpoints,67574
+uakari_crw_1200-reset,wire_length_um,428015
