@@ -118,36 +118,42 @@ Release 2.0 adds a 1.2 GHz grade beside release 1.1. Both are the same design, t
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 22 22 22
+   :widths: 12 17 18 18 18 17
 
    * - View
      - Release 1.1, 1.125 GHz
      - Release 2.0, 1.2 GHz grade
      - Release 2.1, 1.2 GHz grade with input_wait
      - Release 2.2, 2.1 laid out again
+     - Release 2.3, 2.2 with the register port mended
    * - LEF
      - ``views/uakari_crw.lef``
      - ``views/1200/uakari_crw.lef``, equal to release 1.1's byte for byte
      - ``views/1200_eco/uakari_crw.lef``, equal to release 2.0's byte for byte
      - ``views/1200_recovery/uakari_crw.lef``, equal to release 2.1's byte for byte
+     - ``views/1200_reset/uakari_crw.lef``, equal to release 2.2's byte for byte
    * - Liberty
      - ``views/uakari_crw_{slow,typ,fast}.lib``
      - ``views/1200/uakari_crw_{slow,typ,fast}.lib``
      - ``views/1200_eco/uakari_crw_{slow,typ,fast}.lib``
      - ``views/1200_recovery/uakari_crw_{slow,typ,fast}.lib``
+     - ``views/1200_reset/uakari_crw_{slow,typ,fast}.lib``
    * - Scan chains
      - ``build/eco/scan_chains.tsv``
      - ``build/grade_1200/scan_chains.tsv``
      - ``build/grade_1200/metal/scan_chains.tsv``
      - ``views/1200_recovery/scan_chains.tsv``
+     - ``views/1200_reset/scan_chains.tsv``, equal to release 2.2's
    * - GDS, netlist, SPEF, SDC
      - ``make handoff LAYOUT=eco`` in ``build/eco/handoff/``
      - ``make handoff GRADE=1200`` in ``build/grade_1200/handoff/``
      - ``make handoff GRADE=1200 LAYOUT=metal`` in ``build/grade_1200/metal/handoff/``
      - ``make handoff GRADE=1200 RELEASE=2.2`` in ``build/grade_1200_recovery/handoff/``
+     - ``make handoff GRADE=1200 RELEASE=2.3 LAYOUT=metal`` in ``build/grade_1200_recovery/metal/handoff/``
    * - Constraints
      - ``constraints/uakari_crw_func.sdc``, ``_shift.sdc``
      - ``constraints/uakari_crw_1200_func.sdc``, ``_shift.sdc``
+     - the same as release 2.0
      - the same as release 2.0
      - the same as release 2.0
 
@@ -230,6 +236,37 @@ Release 2.2 is release 2.1's function laid out again from synthesis, with the fl
      - 20.9
 
 Release 2.2 places every port buffer next to its pin, so the pins' loads fell: no pin loads more than 5.9 fF (``reg_clk``), against 151 pins over 5 fF and up to 18 fF in 2.1. In the slow model ``tri_valid``'s pin capacitance is 2.8 fF against 5.3 fF in 2.1, and ``tri_ready``'s 2.3 fF against 11.3 fF. The tables of ``clk`` to ``tri_ready`` at FF have other sizes in the two models and were not compared entry by entry. Sign-off's port budgets and the hand-off check of the models against flat timing passed on the 2.2 layout, so the top must time release 2.2 with its own models, as for any new layout. The chain lengths and their inversion are release 2.1's, and the order within each chain is new (Resets and scan, below).
+
+Release 2.3 is release 2.2's layout with a metal-only change to the register port, built from 4 spare cells of 2 groups beside the port, with only M1 to M5 and the vias below M5 made again. The port no longer starts an access at a ``reg_clk`` edge that samples ``reg_rst_n`` low, and it takes ``reg_we``, ``reg_addr`` and ``reg_wdata`` only while ``reg_req`` is high (the interface note's Register port and Reset sections). Every cell, the outline, the pins, the straps, the LEF and the chain file are release 2.2's, so the top takes it in place of 2.2 with its new timing models. Against release 2.2's models the changes over 0.5 ps and 0.01 fF are these, and every other table is within 0.5 ps (``scripts/liberty_delta.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Change
+     - Slow
+     - Typical
+     - Fast
+   * - ``reg_rst_n`` setup and hold, up to
+     - 12.6, 10.4 ps
+     - 8.2, 6.7 ps
+     - 6.3, 5.2 ps
+   * - ``reg_req`` setup and hold, up to
+     - 10.3, 7.0 ps
+     - 6.4, 4.6 ps
+     - 4.7, 3.4 ps
+   * - ``reg_clk`` to ``reg_rdata[17]`` and ``[31]``, up to
+     - 1.2 ps
+     - 0.8 ps
+     - 0.5 ps
+   * - ``scan_in[14]`` and ``scan_out[12]`` pin capacitance
+     - +0.012, +0.035 fF
+     - +0.012, +0.035 fF
+     - +0.012, +0.035 fF
+
+``reg_rst_n`` and ``reg_req`` are taken behind their input buffers for the new terms, so their pins' loads are unchanged. The two neighbouring scan pins' loads changed because the router moved wires next to the new ones.
+
+Releases 1.0 to 2.2 carry the register port fault that release 2.3 mends. In them, a register reset whose first ``reg_clk`` edge comes right after the edge that samples ``reg_req`` high, with ``reg_req`` already dropped, makes the core carry out an access built from whatever ``reg_we``, ``reg_addr`` and ``reg_wdata`` carry at that edge. It can write any register, clear a stall counter and, in 2.1 and 2.2, clear input_wait. A top that uses one of them must hold the three lines at the abandoned access's values, or at a harmless access such as a read of an unused address, from the edge that samples ``reg_req`` high until the first edge that samples ``reg_rst_n`` low has passed. This way round follows from the port's logic and was not simulated.
 
 The grade carries 76 groups of spare cells for metal-only ECOs (``spare_*``: a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter and a BUFx4 on a tie-low net), which release 1.1 does not. They are not on any scan chain, their clock pins are tied, and they draw only leakage.
 

@@ -237,7 +237,7 @@ A triangle whose box lies in one aligned block of 8x4 tiles (tx from 8i to 8i + 
 Register port
 -------------
 
-A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles at the specified clocks, because it crosses to the core clock and back.
+A register access is a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while ``reg_req`` is low, so on a shared bus they may carry other traffic then. The block raises ``reg_ack`` when the access is done, with the read data on ``reg_rdata``. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises ``reg_req`` again only after ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles at the specified clocks, because it crosses to the core clock and back.
 
 The port carries each access to the core as a request, which the core acknowledges once it has carried the access out. The port drops the request when the acknowledge arrives and raises ``reg_ack`` at the same edge. ``reg_ack`` is low after the second ``reg_clk`` edge that samples ``reg_req`` low. The port raises ``reg_ack`` only for an access that it started itself. The core drops its acknowledge once it has seen the request low, and the port starts the next access only after that acknowledge has fallen, so the core has always seen one access end before the next begins. ``reg_ack`` rises within four ``clk`` and five ``reg_clk`` periods of the edge that samples ``reg_req`` high, or of the point at which the port may start the access if that is later (below, and under Reset). After ``reg_ack`` rises, the port starts no access until the core's acknowledge has fallen, at most four ``clk`` and four ``reg_clk`` periods later. Every rule in this section and under Reset holds for any ``clk`` period of 833 ps or more against any ``reg_clk`` period of 4 ns or more.
 
@@ -286,6 +286,8 @@ The core's read snapshot, its acknowledge and the synchronizers of both sides ar
 A register reset (``reg_rst_n`` low) clears only the register port. The core keeps running, and the origin and counters keep their values. ``reg_ack`` is low after the first ``reg_clk`` edge that samples ``reg_rst_n`` low. An access in progress is abandoned. The port drops its request at that edge and sends a cancel to the core, which returns it once the core has seen the request low. A write abandoned so may or may not take effect, and if it does, it takes effect before the next access is carried out. A read abandoned so returns nothing. The host must hold ``reg_req`` low during a register reset. It may raise ``reg_req`` together with ``reg_rst_n``, so that the first edge that samples ``reg_rst_n`` high also samples ``reg_req`` high. The port starts that access once the cancel has come back and gone low again and the core's acknowledge of any abandoned access has fallen. That takes at most six ``clk`` and six ``reg_clk`` periods after the last edge that samples ``reg_rst_n`` low, also while the core is in reset. The access is then carried out and answered as usual. ``reg_ack`` stays low until the core has answered that access, and it never returns the abandoned access's data. Whether an abandoned ``STATUS`` read has cleared input_wait is given below. A register reset that meets a core reset acts in the same way.
 
 A core reset clears input_wait. Waits at edges up to n + 1 are reported only by a ``STATUS`` read whose read edge is at or before edge m + 1, and are lost otherwise. Waits from edge n + 2 on are reported as usual. No read edge falls on edges m + 2 to n + 1, since an access that reaches the core during the reset is carried out at edge n + 2 or later. Note that ``tri_ready`` is still low at edge n + 2, so a ``tri_valid`` held high through a core reset is reported as a wait at edge n + 2 by the next read. A register reset alone leaves input_wait as it is. A ``STATUS`` read abandoned by a register reset may or may not have passed its read edge. If it passes its read edge, it does so before the next access is carried out. If it has, it has cleared the bit, and the waits that it would have reported are lost. After a scan shift and both resets in the order given above, input_wait is 0 after edge n + 1 and reports waits from edge n + 2 on.
+
+Releases 1.0 to 2.2 break two of the rules above. Their port loads ``reg_we``, ``reg_addr`` and ``reg_wdata`` at every ``reg_clk`` edge while it is idle, and starts an access at the edge after the one that samples ``reg_req`` high without looking at ``reg_rst_n``. When the first edge that samples ``reg_rst_n`` low is that start edge, and the host has already dropped ``reg_req``, the port starts an access built from the lines at that edge and holds its request to the core for one ``reg_clk`` period. The core carries it out, so a write of whatever the lines carry takes effect, and in releases 2.1 and 2.2 a read of ``STATUS`` clears input_wait. Release 2.3 starts no access at an edge that samples ``reg_rst_n`` low and loads the operation only at edges that sample ``reg_req`` high.
 
 Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cycles and then for a low acknowledge, which is enough only while the ``clk`` period is at most about 6 ns. With a slower ``clk`` the core could still acknowledge an access abandoned in its first cycle after that wait, and the next read returned the abandoned access's data. Release 1.0 also cleared the core's acknowledge at a core reset, which let the port start its next access before the core had seen the last one end. Release 1.1 added the cancel, lets the acknowledge fall only after the request, and holds the port's operation until the acknowledge has fallen.
 

@@ -168,7 +168,7 @@ When the stall is high, every window-pipeline stage holds, from the stepper's wa
 Clocks and crossings
 --------------------
 
-``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer. ``reg_ack`` is a flop of the port. It rises when the synchronized acknowledge arrives for the port's own request, at the edge that drops the request. It falls once the request flop has taken ``reg_req`` low, at the edge that the interface note's Register port section gives. The operation registers have no reset. They follow the pins only while the port is idle, which needs the request, ``reg_ack``, the cancel below and the synchronized acknowledge all low, and they hold from the edge that starts an access until that acknowledge has fallen.
+``clk`` drives everything but the register port. ``reg_clk`` drives ``crw_regs``. The origin and the stall counters live in the core domain, in ``crw_core_regs``. The register block is only the port: every access is one four-phase request and acknowledge handshake to the core through two-flop synchronizers, and ``reg_ack`` follows the core's acknowledge. The write data, address and the read snapshot are held stable by their senders until the handshake returns, so they cross as qualified data. Each side waits for the other's signal to return to zero before starting a new transfer. ``reg_ack`` is a flop of the port. It rises when the synchronized acknowledge arrives for the port's own request, at the edge that drops the request. It falls once the request flop has taken ``reg_req`` low, at the edge that the interface note's Register port section gives. The operation registers have no reset. They follow the pins only while the port is idle, which needs the request, ``reg_ack``, the cancel below and the synchronized acknowledge all low, and from release 2.3 only at edges that sample ``reg_req`` high. They hold from the edge that starts an access until that acknowledge has fallen.
 
 The core's acknowledge falls only when the core sees the request low, and a core reset does not clear it, so a low acknowledge always means that the core has seen the last request end. The acknowledge and the flag that marks a write as applied run on the free clock beside the synchronizers, so that they settle from any start state once the request is seen low. A core reset clears the flag, so a write whose request the core still sees when its reset ends is applied again after it.
 
@@ -269,6 +269,8 @@ Known weaknesses of the testbench, from its mutation runs and from reading the r
 * The register port's cancel after a register reset (``crw_regs``, ``core_cancel``) matters most for a core clock slower than specified, which the GPU uses in its power states. The ``resets`` run abandons reads and writes in every phase of the handshake at core clock periods from 0.888 ns to 100 ns, each followed by an access in the first cycle after the reset. At 5.0 to 6.4 ns it also meets writes with a core reset at every core edge around ``reg_ack`` and reads at once after them, where a core that cleared its acknowledge at a reset would answer the write twice and the port would take the second answer for the read.
 * The testbench does not check the rate of empty beats.
 * Release 2.1's bench judges ``STATUS[1]`` at every ``STATUS`` read from the ports alone. A read's edge lies anywhere in a window of about 18 core edges between the ``reg_clk`` edge that samples ``reg_req`` and the one that raises ``reg_ack``, so the bench checks that some choice of read edges explains every returned bit, and pins the exact edge only where a read waits out a core reset and takes its value at edge n + 2. An abandoned ``STATUS`` read may have cleared the bit anywhere up to the next answered access in its judgement. The input_wait scenes run inside the ``resets`` run, since the sign-off command takes at most twelve runs.
+* Release 2.3's register reset scenes wait four ``clk`` and four ``reg_clk`` periods before each access, so that the port is idle when ``reg_req`` is sampled, and do not meet a reset with an access waiting behind a cancel. On release 2.2's RTL the first case that writes ``STALL1`` clears it, so later cases of the run see a write to it no more, and the fault shows there through ``ORIGIN`` and ``STATUS``.
+* The testbench cannot see the RTL's assertions. A run in which one fires ends with BENCH PASS in the four-state simulator and fails by its exit status, and the sign-off command counts the failed assertion.
 
 RTL freeze
 ----------
@@ -641,3 +643,41 @@ Spare cells
 ~~~~~~~~~~~
 
 The spare cells are release 2.0's: 76 groups (46 on the grid and 30 near the register port, merge, writer and drain lanes), each a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter, a BUFx4 and a tie-low cell, placed by query after global placement. The 2.1 ECO took 16 spares from 7 groups (14 gates, the flop and the buffer), five of them at the register port, and found every kind that it needed, so the mix did not limit it. The next change is not known, and in a new layout every group is free again, so we keep the count and the mix. The spare flops stay off the chains and unclocked. A later change that uses one clocks it from the gate or free leaf that its logic needs and puts it on the chain of the nearest flop under that same clock, next to that gate's run, so that it adds no hop across gates. That chain then grows by one flop and inverts once more, and the change's chain file, the interface note's length table and the scan checks on its netlist follow it, as in release 2.1.
+
+Release 2.3: register reset by metal-only ECO
+---------------------------------------------
+
+Release 2.3 mends the register port of the 1.2 GHz part on the routed, signed-off layout of release 2.2, as a metal-only ECO from the spare groups next to the port. Every cell keeps its master, place and orientation, and only the masks of M1 to M5 and the vias below M5 are made again.
+
+The port started an access at the edge after the one that sampled ``reg_req`` high, with ``start = idle & request``, and its operation registers followed the pins at every edge while idle. A register reset reaches the control flops only through the pin register of ``reg_rst_n``, one edge after the pin is sampled low. A reset asserted with ``reg_req`` dropped right after the sampling edge therefore let the start edge raise the core request with an operation taken from the lines at that edge, and the core carried it out before the reset dropped the request an edge later (the interface note's Reset section). The mend is ``eco/register_reset.patch``, applied after ``eco/register_port.patch`` and ``eco/status_wait.patch``. It adds ``reg_rst_n`` to the start term, so no access starts at an edge that samples a register reset, and gates the operation registers' clock with ``idle & reg_req``, so they take the lines only while ``reg_req`` is high. In a normal access ``reg_req`` is high at both edges, so nothing else changes.
+
+The same patch holds off the RTL's assertions while ``scan_en`` is high and after a shift until the unit's staged reset has been seen, since the state is arbitrary then. Each unit with assertions gets a flag on its free clock for this, which only the assertions read, so synthesis drops it and the netlist does not change. ``eco/register_reset_bench.patch`` adds the testbench's scenes for both, within its twelve runs. The ``resets`` run ends with register resets asserted 0 to 5 ``reg_clk`` cycles after the edge that samples ``reg_req`` high, for reads and writes, with the lines changed to another access when ``reg_req`` falls, at core clocks of 0.833 to 100 ns, and reads the registers back. The ``order`` run ends with a scan shift of 2,500 cycles at 5 ns, both resets in the power-up order and traffic after them, with the assertions on. Both fail on release 2.2's RTL (``make GRADE=1200 RELEASE=2.3 metal-bench-old``).
+
+In the layout, ``idle`` drives the start term's AND-OR and the operation clock gate, and the AND-OR takes ``request`` through an inverter from the request flop's QN. The ECO (``flow/spare_eco_reset.tcl``) builds the two new terms from four spares and moves two inputs. It takes ``reg_req`` and ``reg_rst_n`` behind their input buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Net
+     - Kind
+     - Function
+     - Inputs
+   * - reset_low
+     - INV
+     - ``~reg_rst_n``
+     - ``reg_rst_n`` behind its buffer
+   * - request_live
+     - NOR2
+     - ``request & reg_rst_n``, into the AND-OR in place of ``request``
+     - QN of ``u_regs.request``, reset_low
+   * - enable_low
+     - NAND2
+     - ``~(idle & reg_req)``
+     - ``idle``, ``reg_req`` behind its buffer
+   * - operation_enable
+     - INV
+     - ``idle & reg_req``, into the operation clock gate's enable in place of ``idle``
+     - enable_low
+
+The new paths start at the two register port inputs, which have 4,000 - 27 - 1,800 = 2,173 ps inside the block, and end at the core request flop and the operation clock gate's enable, both on ``reg_clk``. No path of the core clock is touched. The scan chains do not change, since no flop is added. The proof runs the ECO'd netlist against the thrice-patched RTL.
