@@ -259,7 +259,7 @@ The port carries each access to the core as a request, which the core acknowledg
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` busy: an accepted triangle has entries that are not yet in their queues, or has not been classified. ``[1]`` input_wait: ``tri_valid`` was high and ``tri_ready`` low at a ``clk`` edge since the previous ``STATUS`` read, read clears (release 2.1 only, below). Other bits read 0.
+     - ``[0]`` busy: an accepted triangle has entries that are not yet in their queues, or has not been classified. ``[1]`` input_wait: ``tri_valid`` was high and ``tri_ready`` low at a ``clk`` edge since the previous ``STATUS`` read, read clears (from release 2.1, below). Other bits read 0.
    * - 0x4 to 0x7
      - ``STALL0`` to ``STALL3``
      - RO, write clears

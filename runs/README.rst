@@ -526,3 +526,33 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - Release 2.3, metal-only ECO of the register port on the 2.2 layout, whole sign-off with ``--record`` (release_2_3.rst)
+     - c794a65
+     - SIGNOFF PASS (30 checks), frozen 15 of 15, 0 cells changed, 11 nets rerouted; proof, own checks and hand-off check passed
+     - +23.6
+     - 0
+     - +10.4
+     - ECO on M2 to M5 only
+     - 0
+     - 76,844
+     - 12,523
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, five lanes, while the 2.3 recording run shared the machine
+     - 49d405e
+     - ci: 19 of 19 steps passed, 8.7 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make GRADE=1200 RELEASE=2.3 metal-signoff`` from a clean checkout beside the locked files, empty home folder (release_2_3.rst)
+     - 48cb87e
+     - release 2.2 built from synthesis and 2.3's ECO run; release 2.3 SIGNOFF PASS (31 checks) with ``--release``, record 20 of 20; proof, own checks and hand-off check passed; 28 minutes
+     - +23.6
+     - 0
+     - +10.4
+     - ECO on M2 to M5 only
+     - 0
+     - 76,844
+     - 12,523
