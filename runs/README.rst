@@ -556,3 +556,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 76,844
      - 12,523
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, five lanes, while a whole ``make signoff`` shared the machine
+     - 20f7c48
+     - ci: 20 of 20 steps passed, 7.6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
