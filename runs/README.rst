@@ -566,3 +566,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make signoff`` from a clean checkout beside the locked files, empty home folder (release_2_3.rst)
+     - 48cb87e
+     - releases 1.0 (29 checks), 1.1 ECO (31), 2.0 (31), 2.1 (31), 2.2 (31) and 2.3 (31) SIGNOFF PASS with ``--release``, records equal, proofs, own and hand-off checks passed; 120 minutes, exit status 0
+     - +28.7 (1.0, 1.1), +12.5 (2.0, 2.1), +23.6 (2.2, 2.3)
+     - 0
+     - +8.9, +9.2, +10.4
+     -
+     - 0
+     - 76,844 (2.2, 2.3)
+     - 12,523 (2.2, 2.3)

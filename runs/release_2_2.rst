@@ -253,7 +253,7 @@ Two runs from fresh clones beside the locked files, with an empty home folder an
 
 The lines after the 1.1 ECO's verdict are its proof and checks, and those after release 2.1's are 2.1's. Release 2.0's proof, own checks and hand-off check passed in the same way. Each of the four record checks passed with 20 of 20 figures equal, so release 2.1 kept its recorded figures (setup +12.5 ps, hold +9.2 ps, 39.02 mW, idle 7.6%). The run was then stopped by hand after 196 minutes, in the routing of the first 2.2 layout, which the port buffer fix had replaced and whose timing model check had already failed in its recording run.
 
-A whole ``make signoff`` from a fresh clone of the final commit was not run. It takes over three hours on this machine, and the port buffer fix came after the run above had started.
+A whole ``make signoff`` from a fresh clone of the final commit was not run. It takes over three hours on this machine, and the port buffer fix came after the run above had started. A later whole run from a fresh clone of 48cb87e, whose inputs of release 2.2 are unchanged but for comments, signed off releases 1.0 to 2.3 with ``--release`` (``release_2_3.rst``).
 
 CI
 --

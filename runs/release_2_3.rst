@@ -184,7 +184,18 @@ Release run
    timing model check: passed
    hand-off check: passed
 
-A whole ``make signoff`` from a fresh clone of 48cb87e, which rebuilds and signs off releases 1.0 to 2.3 in turn, was started beside this run and had not completed when this record was written.
+A whole ``make signoff`` from another fresh clone of 48cb87e, started beside that run with an empty home folder, rebuilt and signed off every release in turn and ended with exit status 0 after 120 minutes. Every record check passed, and the 2.1 and 2.3 final netlists equal those of this session's builds byte for byte.
+
+::
+
+   SIGNOFF PASS uakari_crw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uakari_crw-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS uakari_crw_1200: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS uakari_crw_1200-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS uakari_crw_1200-recovery: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS uakari_crw_1200-reset: 31 passed; not applicable: antenna, levels, faults
+
+After each but the first came the proof of its final netlist (``equivalence: PASS, proved``), its own checks (``final checks: 4 passed, 0 failed``, with the idle ratios 8.0%, 7.6%, 7.6%, 8.4% and 8.4%) and its hand-off check (``timing model check: passed``, ``hand-off check: passed``).
 
 Sampled or left to simulation
 -----------------------------
