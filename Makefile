@@ -497,9 +497,9 @@ metal-bench-old: metal-source
 		if $(SIM) -f $(METAL_OLD_DIR)/bench.f --top uakari_crw_tb +test=$$test +period_ns=0.833 +cases=$(METAL_DIR)/src/tests/cases > $$log 2>&1 \
 			&& ! grep -q "^BENCH FAIL" $$log; then \
 			echo "metal-bench-old: test=$$test passed on release $(METAL_OLD_RELEASE)'s RTL"; exit 1; fi; \
-		grep -q "^BENCH FAIL\|[Aa]ssertion failed" $$log || { tail -5 $$log; echo "metal-bench-old: test=$$test failed without a bench verdict or an assertion"; exit 1; }; \
-		echo "metal-bench-old: test=$$test fails on release $(METAL_OLD_RELEASE)'s RTL as it must, $$(grep -c "ERROR\|[Ee]rror:\|[Aa]ssertion failed" $$log) error lines, the first:"; \
-		grep -m 1 "ERROR\|[Ee]rror:\|[Aa]ssertion failed" $$log | cut -c 1-200; \
+		grep -q "^BENCH FAIL\|$(SIM_ASSERTION_FAILED)" $$log || { tail -5 $$log; echo "metal-bench-old: test=$$test failed without a bench verdict or an assertion"; exit 1; }; \
+		echo "metal-bench-old: test=$$test fails on release $(METAL_OLD_RELEASE)'s RTL as it must, $$(grep -c "ERROR\|[Ee]rror:\|$(SIM_ASSERTION_FAILED)" $$log) error lines, the first:"; \
+		grep -m 1 "ERROR\|[Ee]rror:\|$(SIM_ASSERTION_FAILED)" $$log | cut -c 1-200; \
 	done
 
 # Views first, since the sign-off run holds the committed ones equal to them.

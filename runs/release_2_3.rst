@@ -18,10 +18,9 @@ On release 2.2's RTL both runs fail (``make GRADE=1200 RELEASE=2.3 metal-bench-o
    register reset with other traffic at period 100.000 ns: 18 cases, 3 mismatches
    ORIGIN reads 0bad0000 after the register reset, expected 00000100 (period 0.833 ns, read of 1, register reset of 2 cycles 0 after reg_req rose, write of 0bad0000 to 0 on the pins, ...)
    metal-bench-old: test=resets fails on release 2.2's RTL as it must, 19 error lines
-   metal-bench-old: test=order fails on release 2.2's RTL as it must, 4180 error lines, the first:
-   .../crw_stepper.sv:313: ... immediate assertion failed
+   metal-bench-old: test=order fails on release 2.2's RTL as it must, 4180 error lines
 
-The ``order`` run's failures are 15 at ``crw_stepper.sv`` line 313 during the shift, and 1,784 at ``crw_merge.sv`` line 121 and 2,381 at ``crw_queue_writer.sv`` line 204 from the shift on. On the mended RTL both runs pass in sign-off's bench check, with these lines in the logs of ``resets`` and ``order``:
+The ``order`` run's failures are failed assertions of the RTL, 15 at ``crw_stepper.sv`` line 313 during the shift, and 1,784 at ``crw_merge.sv`` line 121 and 2,381 at ``crw_queue_writer.sv`` line 204 from the shift on. On the mended RTL both runs pass in sign-off's bench check, with these lines in the logs of ``resets`` and ``order``:
 
 ::
 
@@ -33,7 +32,7 @@ The ``order`` run's failures are 15 at ``crw_stepper.sv`` line 313 during the sh
    scan exit: clk edge m 6215, n 6234
    BENCH PASS
 
-The ten other runs pass on both RTLs. The earlier sweeps of ``resets``, which abandon accesses with the lines held, pass on release 2.2's RTL as well, which is why the fault went unseen.
+The ten other runs pass on both RTLs. Given the ``idle`` run, which passes on release 2.2's RTL, ``metal-bench-old`` stops with an error, as it must. The earlier sweeps of ``resets``, which abandon accesses with the lines held, pass on release 2.2's RTL as well, which is why the fault went unseen.
 
 The ECO
 -------
