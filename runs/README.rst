@@ -576,3 +576,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      - 0
      - 76,844 (2.2, 2.3)
      - 12,523 (2.2, 2.3)
+   * - ``make ci`` from a clean checkout beside the locked files, empty home folder, five lanes, alone on the machine
+     - 28b9dac
+     - ci: 20 of 20 steps passed, 5.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
