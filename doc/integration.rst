@@ -266,7 +266,7 @@ Release 2.3 is release 2.2's layout with a metal-only change to the register por
 
 ``reg_rst_n`` and ``reg_req`` are taken behind their input buffers for the new terms, so their pins' loads are unchanged. The two neighbouring scan pins' loads changed because the router moved wires next to the new ones.
 
-Releases 1.0 to 2.2 carry the register port fault that release 2.3 mends. In them, a register reset whose first ``reg_clk`` edge comes right after the edge that samples ``reg_req`` high, with ``reg_req`` already dropped, makes the core carry out an access built from whatever ``reg_we``, ``reg_addr`` and ``reg_wdata`` carry at that edge. It can write any register, clear a stall counter and, in 2.1 and 2.2, clear input_wait. A top that uses one of them must hold the three lines at the abandoned access's values, or at a harmless access such as a read of an unused address, from the edge that samples ``reg_req`` high until the first edge that samples ``reg_rst_n`` low has passed. This way round follows from the port's logic and was not simulated.
+Releases 1.0 to 2.2 carry the register port fault that release 2.3 mends. In them, a register reset whose first ``reg_clk`` edge is the edge at which the port starts an access, with ``reg_req`` already dropped, makes the core carry out an access built from whatever ``reg_we``, ``reg_addr`` and ``reg_wdata`` carry at that edge. The interface note's Reset section gives which edge that is, also for an access that waits behind the previous one or behind a register reset. It can write any register, clear a stall counter and, in 2.1 and 2.2, clear input_wait. A top that uses one of them must hold the three lines at the abandoned access's values, or at a harmless access such as a read of an unused address, from the edge that samples ``reg_req`` high until the first edge that samples ``reg_rst_n`` low has passed. This way round follows from the port's logic and was not simulated.
 
 The grade carries 76 groups of spare cells for metal-only ECOs (``spare_*``: a scan flop, two NAND2, two NOR2, an AOI22, an OAI22, an inverter and a BUFx4 on a tie-low net), which release 1.1 does not. They are not on any scan chain, their clock pins are tied, and they draw only leakage.
 
@@ -313,7 +313,7 @@ Clocks and timing
      - 2.0 ns in ``shift``
      -
 
-Every output comes from a flop next to its pin. Most inputs go only into a flop next to their pin, but some also reach a clock-gate enable or the select of a pin flop's input, and the top should give these the budget of a short path into the macro, not that of a pin flop. The slacks are the worst path of each at SS (setup) and FF (hold) in the release run, timed with the port budgets (``runs/release_1_0.rst``).
+Every output comes from a flop next to its pin. Most inputs go only into a flop next to their pin, but some also reach a clock-gate enable, the select of a pin flop's input or, in release 2.3, the logic before a flop, and the top should give these the budget of a short path into the macro, not that of a pin flop. The slacks are the worst path of each at SS (setup) and FF (hold) in release 1.0's release run, timed with the port budgets (``runs/release_1_0.rst``). That run did not report ``reg_req``'s paths on their own.
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +344,14 @@ Every output comes from a flop next to its pin. Most inputs go only into a flop 
      - +74.5 ps
      - +20.0 ps
    * - ``reg_rst_n``
-     - Its pin register, the enables of the register port's clock gates, and the synchronous clear of ``reg_ack`` and ``reg_rdata`` at the edge that samples it low
+     - Its pin register, the enables of the register port's control and read-data clock gates, the synchronous clear of ``reg_ack`` and ``reg_rdata`` at the edge that samples it low, and in release 2.3 also the start term into the core request flop
      - +1,842.3 ps
      - +87.2 ps
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+   * - ``reg_req``
+     - Its pin flop, the enable of the register port's control clock gate, and in release 2.3 also the enable of the operation clock gate
+     - Not reported
+     - Not reported; at least +8.9 ps, the block's worst hold path
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata``
      - Pin flops on ``reg_clk``
      -
      - +8.9 ps (``reg_wdata[19]``, the block's worst hold path)
@@ -359,6 +363,8 @@ Every output comes from a flop next to its pin. Most inputs go only into a flop 
      - The scan enable of every scan flop and clock gate, and the first flop of each chain
      -
      -
+
+Release 2.3 adds two of these paths, from ``reg_rst_n`` through the start term into the core request flop and from ``reg_req`` into the operation clock gate's enable. The flow's timer in the metal ECO stage of release 2.3 gave the worst setup into those two endpoints at SS as 1,958.6 and 1,956.9 ps, which are the new paths, and the worst hold into them at FF as 40.3 and 56.5 ps (``runs/release_2_3.rst``).
 
 Clock insertion
 ---------------

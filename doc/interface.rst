@@ -287,7 +287,7 @@ A register reset (``reg_rst_n`` low) clears only the register port. The core kee
 
 A core reset clears input_wait. Waits at edges up to n + 1 are reported only by a ``STATUS`` read whose read edge is at or before edge m + 1, and are lost otherwise. Waits from edge n + 2 on are reported as usual. No read edge falls on edges m + 2 to n + 1, since an access that reaches the core during the reset is carried out at edge n + 2 or later. Note that ``tri_ready`` is still low at edge n + 2, so a ``tri_valid`` held high through a core reset is reported as a wait at edge n + 2 by the next read. A register reset alone leaves input_wait as it is. A ``STATUS`` read abandoned by a register reset may or may not have passed its read edge. If it passes its read edge, it does so before the next access is carried out. If it has, it has cleared the bit, and the waits that it would have reported are lost. After a scan shift and both resets in the order given above, input_wait is 0 after edge n + 1 and reports waits from edge n + 2 on.
 
-Releases 1.0 to 2.2 break two of the rules above. Their port loads ``reg_we``, ``reg_addr`` and ``reg_wdata`` at every ``reg_clk`` edge while it is idle, and starts an access at the edge after the one that samples ``reg_req`` high without looking at ``reg_rst_n``. When the first edge that samples ``reg_rst_n`` low is that start edge, and the host has already dropped ``reg_req``, the port starts an access built from the lines at that edge and holds its request to the core for one ``reg_clk`` period. The core carries it out, so a write of whatever the lines carry takes effect, and in releases 2.1 and 2.2 a read of ``STATUS`` clears input_wait. Release 2.3 starts no access at an edge that samples ``reg_rst_n`` low and loads the operation only at edges that sample ``reg_req`` high.
+Releases 1.0 to 2.2 break two of the rules above. Their port loads ``reg_we``, ``reg_addr`` and ``reg_wdata`` at every ``reg_clk`` edge while it is idle, and starts an access at every edge at which it is idle and the edge before sampled ``reg_req`` high, without looking at ``reg_rst_n``. For an access that does not wait, that start edge is the one right after the edge that samples ``reg_req`` high. For an access that waits, because the host raised ``reg_req`` as soon as ``reg_ack`` fell, while the core's acknowledge of the previous access was still high, or together with ``reg_rst_n`` behind a register reset, it is the first edge at which the port is idle again, which can come several cycles later. When the first edge that samples ``reg_rst_n`` low is that start edge, and the host has already dropped ``reg_req``, the port starts an access built from the lines at that edge and holds its request to the core for one ``reg_clk`` period. The core carries it out, so a write of whatever the lines carry takes effect, and in releases 2.1 and 2.2 a read of ``STATUS`` clears input_wait. Release 2.3 starts no access at an edge that samples ``reg_rst_n`` low and loads the operation only at edges that sample ``reg_req`` high.
 
 Release 1.0 had no cancel. After a register reset it waited three ``reg_clk`` cycles and then for a low acknowledge, which is enough only while the ``clk`` period is at most about 6 ns. With a slower ``clk`` the core could still acknowledge an access abandoned in its first cycle after that wait, and the next read returned the abandoned access's data. Release 1.0 also cleared the core's acknowledge at a core reset, which let the port start its next access before the core had seen the last one end. Release 1.1 added the cancel, lets the acknowledge fall only after the request, and holds the port's operation until the acknowledge has fallen.
 

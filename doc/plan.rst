@@ -248,7 +248,7 @@ Timing budgets
 * SRAM read paths make their compare a cycle early and register it, so only a 2:1 mux follows the access into a flop at the pin face.
 * The broadcast goes from the stepper's register over long wires to the quadrant repeaters and then to the evaluators, so no cycle carries both the long wires and the arithmetic.
 * The stall goes from its flops to the clock-gate enables in one cycle, less the gates' earlier clock.
-* Every input goes straight into a flop near its pin and every output comes straight from one, except ``drn_rsp_ready``. Setup stream 355 ps, drain port 445 ps, register port 1.8 ns and ``rst_n`` 445 ps of outside delay, against the mean clock arrival at the port registers.
+* Every output comes straight from a flop near its pin. Every input goes into a flop near its pin, some through a 2:1 select, and ``tri_valid``, ``drn_req_valid``, ``drn_rsp_ready``, ``reg_rst_n`` and ``reg_req`` also reach clock-gate enables or other logic. The integration notes' table of the inputs' first stages, in their Clocks and timing section, gives each, and ``drn_rsp_ready`` has the longest path (below). Setup stream 355 ps, drain port 445 ps, register port 1.8 ns and ``rst_n`` 445 ps of outside delay, against the mean clock arrival at the port registers.
 * ``drn_rsp_ready`` of each lane drives its lane's output-register clock gate, the buffer read pointer and count, and the output mux select, about 80 loads. It has 888 - 27 - 445 = 416 ps from the pin to those flops and the gate's enable, less the gate's earlier clock. The output register and its pointers are therefore placed beside the east pins, and the path is timed with the drain port's input delay like any other.
 
 Verification
@@ -649,7 +649,7 @@ Release 2.3: register reset by metal-only ECO
 
 Release 2.3 mends the register port of the 1.2 GHz part on the routed, signed-off layout of release 2.2, as a metal-only ECO from the spare groups next to the port. Every cell keeps its master, place and orientation, and only the masks of M1 to M5 and the vias below M5 are made again.
 
-The port started an access at the edge after the one that sampled ``reg_req`` high, with ``start = idle & request``, and its operation registers followed the pins at every edge while idle. A register reset reaches the control flops only through the pin register of ``reg_rst_n``, one edge after the pin is sampled low. A reset asserted with ``reg_req`` dropped right after the sampling edge therefore let the start edge raise the core request with an operation taken from the lines at that edge, and the core carried it out before the reset dropped the request an edge later (the interface note's Reset section). The mend is ``eco/register_reset.patch``, applied after ``eco/register_port.patch`` and ``eco/status_wait.patch``. It adds ``reg_rst_n`` to the start term, so no access starts at an edge that samples a register reset, and gates the operation registers' clock with ``idle & reg_req``, so they take the lines only while ``reg_req`` is high. In a normal access ``reg_req`` is high at both edges, so nothing else changes.
+The port started an access at every edge at which it was idle and the edge before had sampled ``reg_req`` high, with ``start = idle & request``, and its operation registers followed the pins at every edge while idle. For an access that waited behind the previous one or behind a register reset, that was the first edge at which the port was idle again, which could come several cycles after the edge that first sampled ``reg_req`` high (the interface note's Reset section). A register reset reaches the control flops only through the pin register of ``reg_rst_n``, one edge after the pin is sampled low. A reset whose first edge was a start edge, with ``reg_req`` already dropped, therefore let that edge raise the core request with an operation taken from the lines at that edge, and the core carried it out before the reset dropped the request an edge later. The mend is ``eco/register_reset.patch``, applied after ``eco/register_port.patch`` and ``eco/status_wait.patch``. It adds ``reg_rst_n`` to the start term, so no access starts at an edge that samples a register reset, and gates the operation registers' clock with ``idle & reg_req``, so they take the lines only while ``reg_req`` is high. In a normal access ``reg_req`` is high at both edges, so nothing else changes.
 
 The same patch holds off the RTL's assertions while ``scan_en`` is high and after a shift until the unit's staged reset has been seen, since the state is arbitrary then. Each unit with assertions gets a flag on its free clock for this, which only the assertions read, so synthesis drops it and the netlist does not change. ``eco/register_reset_bench.patch`` adds the testbench's scenes for both, within its twelve runs. The ``resets`` run ends with register resets asserted 0 to 5 ``reg_clk`` cycles after the edge that samples ``reg_req`` high, for reads and writes, with the lines changed to another access when ``reg_req`` falls, at core clocks of 0.833 to 100 ns, and reads the registers back. The ``order`` run ends with a scan shift of 2,500 cycles at 5 ns, both resets in the power-up order and traffic after them, with the assertions on. Both fail on release 2.2's RTL (``make GRADE=1200 RELEASE=2.3 metal-bench-old``).
 
