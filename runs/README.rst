@@ -586,3 +586,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make ci`` from a clean checkout away from the locked files (its lock checks not applicable), empty home folder, five lanes, alone on the machine
+     - 2ac61de
+     - ci: 20 of 20 steps passed, 5.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
