@@ -6,6 +6,11 @@ PNR_EXE = /usr/local/bin/laypnr
 SIM = poppy sim
 # $(SIM_VERILATE) OPTIONS..: the simulator's build with Verilator's options and C++ harnesses
 SIM_VERILATE = poppy verilate
+# $(call sim_two_state,TOP,FILES.f,DIR): a two-state build of bench TOP, registers from zero as the
+# sign-off command builds a bench, run as DIR/TOP; its log is DIR.log
+define sim_two_state
+$(SIM_VERILATE) --binary --timing -Wno-fatal -j 4 --top-module $(1) -f $(2) --Mdir $(3) -o $(1) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
 # $(EQUIVALENCE) NETLIST WORK_DIR [--stages DIR] [--files LIST]: prove a netlist equal to the RTL
 EQUIVALENCE = python3 $(TOOLS_DIR)/equiv.py
 
