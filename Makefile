@@ -300,12 +300,38 @@ scan-hops-old: place
 # CI runs five lanes side by side, each in build folders of its own: release 1.0 and the
 # 1.1 ECO, the grade, the 2.1 ECO's sources, release 2.2, and the 2.3 ECO's sources.
 CI_LANES = base grade metal recovery reset
-CI_STEPS_base = model function eco-function mutant-equiv eco-mutant-equiv
+CI_STEPS_base = model function eco-function mutant-equiv eco-mutant-equiv stall-bench-fault
 CI_STEPS_grade = $(GRADE_CI_STEPS)
 CI_STEPS_metal = $(METAL_CI_STEPS)
 CI_STEPS_recovery = $(RECOVERY_CI_STEPS)
 CI_STEPS_reset = $(RESET_CI_STEPS)
 CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
+
+# STALLED RESPONSE BENCH
+# The second bench must catch a drain lane that leaves the beats its read cursor has still
+# to start out of the room it reserves. The fault goes into a copy of the sources with the
+# RTL's assertions taken out, as the sign-off command reads a mutant, so that the bench has
+# to see the fault at the ports. Its pass on the design is judged by the sign-off run.
+STALL_BENCH = tb/response_stall_tb.sv
+STALL_FAULT = tests/faults/drain_reserve.patch
+STALL_FAULT_DIR = $(BUILD_DIR)/stall_fault
+
+.PHONY: stall-bench-fault
+
+stall-bench-fault:
+	@rm -rf $(STALL_FAULT_DIR) && mkdir -p $(STALL_FAULT_DIR) && cp -r rtl $(STALL_FAULT_DIR)/ \
+		&& patch -s -d $(STALL_FAULT_DIR) -p1 < $(STALL_FAULT) \
+		&& sed -i 's/^\( *\)assert (/\1if (0) assert (/' $(STALL_FAULT_DIR)/rtl/*.sv
+	@! grep -q "^ *assert (" $(STALL_FAULT_DIR)/rtl/*.sv || { echo "stall-bench-fault: an assertion is left in the copy"; exit 1; }
+	@{ echo models/cells/ICGx1_ASAP7_75t_R.sv; $(foreach macro,$(SRAM_MACROS),echo models/$(macro).sv;) \
+		sed 's|^rtl/|$(STALL_FAULT_DIR)/rtl/|' rtl/files.f; echo $(STALL_BENCH); } > $(STALL_FAULT_DIR)/bench.f
+	@$(call sim_two_state,response_stall_tb,$(STALL_FAULT_DIR)/bench.f,$(STALL_FAULT_DIR)/obj)
+	@log=$(STALL_FAULT_DIR)/run.log; \
+	if timeout 300 $(STALL_FAULT_DIR)/obj/response_stall_tb +period_ns=0.888 > $$log 2>&1 && ! grep -q "^BENCH FAIL" $$log; then \
+		tail -5 $$log; echo "stall-bench-fault: the bench passed with the fault planted"; exit 1; fi; \
+	grep -q "^BENCH FAIL" $$log && grep -q "ERROR" $$log || { tail -5 $$log; echo "stall-bench-fault: the run failed without a bench verdict"; exit 1; }; \
+	echo "stall-bench-fault: the bench fails with the fault planted as it must, $$(grep -c ERROR $$log) error lines, the first:"; \
+	grep -m 1 "ERROR" $$log | cut -c 1-200
 
 # FUNCTIONAL ECO OF RELEASE 1.1
 # The released RTL, bench and flow stay as they are. The patches in eco/ are applied to a

@@ -36,3 +36,9 @@ reason = "held by the register port from before its request rises until the ackn
 scheme = "qualified"
 from = ["u_core_regs.core_read_data"]
 reason = "read snapshot held by the core from before its acknowledge rises until the request falls, and taken by the port only under the synchronized acknowledge"
+
+# SECOND BENCH
+[[extra_bench]]
+top = "response_stall_tb"
+files = ["tb/response_stall_tb.sv"]
+plusargs = [""]
