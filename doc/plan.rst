@@ -256,6 +256,8 @@ Verification
 
 The bit-exact Python model and the case generator are written from this plan and the interface note. The self-checking SystemVerilog testbench is written from them by an engineer who did not write the RTL, and checks every port in every cycle that the interface note defines. Its runs cover the sustained workload (which prints ``FIGURE entries_per_cycle``), idle, the bank-full stall with the drain paused, per-tile order with overlapping triangles through the store, the drain's claim rule, arithmetic extremes, top-left ties and the flags, origin changes in traffic and an origin write while accepted triangles wait behind a full store, back-to-back one-window triangles after a store backlog, ``drn_rsp_ready`` changing every cycle on both lanes, each reset alone in mid-traffic with an access in the first cycle after it ends, register resets that abandon an access in its first cycle with the core clock at five times its period, and a random run. The sign-off command takes at most twelve runs, so the two resets share one run and the random stimulus is one run of 21 blocks.
 
+A second testbench, written from the interface note and not by the RTL's author, holds each drain lane's ``drn_rsp_ready`` low for 400 cycles while names of tiles with four entries are offered back to back, on one lane and on both, and with empty tiles and tiles of the other lane mixed in. It then takes the beats with ready held high or high one cycle in three, and judges every beat at the ports. A lane took four full names while stalled, which is the 16 beats that it holds. It was added because a drain lane that leaves its read cursor's beats out of the room it reserves passed every run of the first bench, whose stalls never filled a lane's response buffer. It runs in the sign-off command's coverage and mutant checks only, and ``make stall-bench-fault`` requires it to fail at the ports with that fault planted.
+
 The sign-off command runs the testbench on the RTL and on both netlists, and judges coverage, mutants, equivalence, crossings, timing, layout and the decks. The project's own checks cover what it does not measure, on the final netlist (``make final-checks``): a scan shift through every chain in ``shift`` mode, a four-state simulation from unknown state in which no control output is unknown after reset and a tile named right after reset returns an empty beat, the latency of a one-window triangle and the hold of every window-pipeline clock gate while its stall copy is high, the idle-to-full ratio of standard-cell power from the ``idle`` and ``workload`` runs with the extracted parasitics at the typical corner, and the SLVT share. The floorplan check holds the placed design to the outline, keep-outs, pin sides, macro orientation, routing layers and scan chains in CI.
 
 The workload run measures the sustained rate at the intake with both lanes draining. It first fills the store with triangles that cover no tile, so that every later acceptance stands for one triangle entering the walk. It then counts the entries of the triangles accepted over a window of at least 4,096 cycles that starts and ends with the same number of entries accepted but not yet returned, and divides by the window's length. Over such a window the block returns as many entries as it accepts, so queues that only fill can't raise the figure. The triangles keep the four banks within three entries of each other. On each lane the stand-in for the fine rasterizer takes every beat and names, oldest first, tiles whose entries must be in their queues: those of a triangle after which the block has accepted 72 more, the most it can hold ahead of the walk's end, and at least 40 cycles ago.

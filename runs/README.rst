@@ -596,3 +596,13 @@ One row per run that decided something. Slack is at the SS corner in ``func`` wi
      -
      -
      -
+   * - ``make ci`` from a clean checkout away from the locked files (its lock checks not applicable), empty home folder, five lanes, alone on the machine. The second testbench passed in the coverage and mutant checks of the 1.0 sources (a lane took 4 names while stalled), and ``stall-bench-fault`` reported 30 error lines at the ports
+     - d93023e
+     - ci: 21 of 21 steps passed, 10.0 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
